@@ -1,0 +1,453 @@
+Ammer-LLRB interface
+====================
+
+Ammer-LLRB sits between the ARB/MUX and the logical PHY of the transmit
+side of a CXL 3 link layer. It stores every data flit that it passes on
+until the link partner acknowledges it, and replays stored flits when the
+partner asks for them. This document gives what you see at the ports and
+registers of the block, with enough detail to verify it. The plan in
+``doc/spec.rst`` explains how the block does it.
+
+Every port is registered inside the block, with only a buffer between the
+pin and its flop. Cycle numbers below are ``core_clk`` cycles, and cycle 0
+is the cycle in which an input is at the pins.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.06 GHz (943 ps)
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - Core reset, asserted low, asynchronous
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, ``core_clk`` divided by two, rising edges aligned
+   * - ``axi_rst_n``
+     - in
+     - 1
+     -
+     - AXI reset, asserted low, asynchronous
+   * - ``arb_valid``
+     - in
+     - 1
+     - core
+     - A beat is offered on ``arb_data``
+   * - ``arb_last``
+     - in
+     - 1
+     - core
+     - The beat is beat 1, the last of its flit
+   * - ``arb_data``
+     - in
+     - 1024
+     - core
+     - Beat data
+   * - ``arb_ready``
+     - out
+     - 1
+     - core
+     - The block takes a beat in every cycle in which ``arb_valid`` and
+       ``arb_ready`` are both high
+   * - ``phy_tx_valid``
+     - out
+     - 1
+     - core
+     - A beat is on ``phy_tx_data``; the PHY takes every valid beat
+   * - ``phy_tx_last``
+     - out
+     - 1
+     - core
+     - The beat is beat 1
+   * - ``phy_tx_data``
+     - out
+     - 1024
+     - core
+     - Beat data
+   * - ``phy_tx_seq``
+     - out
+     - 10
+     - core
+     - Sequence number of the flit on the port, valid with both beats of a
+       data flit, zero on a NOP flit
+   * - ``phy_tx_almost_full``
+     - in
+     - 1
+     - core
+     - The PHY's transmit FIFO has room for 8 beats or fewer
+   * - ``phy_rx_valid``
+     - in
+     - 1
+     - core
+     - A decoded receive header is on ``phy_rx_type`` and ``phy_rx_seq``
+   * - ``phy_rx_type``
+     - in
+     - 2
+     - core
+     - 00 none, 01 acknowledge, 10 NAK (go-back-N), 11 selective NAK
+   * - ``phy_rx_seq``
+     - in
+     - 10
+     - core
+     - Sequence number that the header names
+   * - ``phy_retrain``
+     - out
+     - 1
+     - core
+     - Request to retrain the link, high while the count of replays
+       without progress is above its threshold
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:0]``
+     -
+     -
+     - axi
+     - AXI4-Lite write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``,
+       ``s_axi_wstrb[3:0]``
+     -
+     -
+     - axi
+     - AXI4-Lite write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     -
+     -
+     - axi
+     - AXI4-Lite write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[7:0]``
+     -
+     -
+     - axi
+     - AXI4-Lite read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``,
+       ``s_axi_rresp[1:0]``
+     -
+     -
+     - axi
+     - AXI4-Lite read data channel
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable; 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Test mode: opens every clock gate and hands the resets to the pins;
+       0 in functional operation
+   * - ``scan_in``
+     - in
+     - 32
+     -
+     - Scan chain inputs; chains 0 to 30 are on ``core_clk``, chain 31 on
+       ``axi_clk``
+   * - ``scan_out``
+     - out
+     - 32
+     -
+     - Scan chain outputs
+
+AXI4-Lite has no ``awprot`` or ``arprot`` on this block, because no
+register depends on the protection type.
+
+Flit format
+-----------
+
+A flit is 256 bytes, sent as two beats of 1024 bits, beat 0 first. The
+fields follow the 256-byte flit of the CXL 3.0 specification (section on
+the 256B flit header).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Beat
+     - Bits
+     - Use in the block
+   * - Flit type
+     - 0
+     - 1:0
+     - 00 is a NOP flit; any other value is a data flit
+   * - Other header fields
+     - 0
+     - 5:2
+     - passed on unchanged
+   * - Sequence number field
+     - 0
+     - 15:6
+     - passed on unchanged; the PHY writes ``phy_tx_seq`` into it
+   * - Payload
+     - 0, 1
+     - beat 0 1023:16, beat 1 911:0
+     - stored and passed on
+   * - CRC
+     - 1
+     - 975:912
+     - stored and passed on
+   * - FEC
+     - 1
+     - 1023:976
+     - not stored, driven as zero
+
+The logical PHY writes ``phy_tx_seq`` into the sequence number field of a
+data flit and then computes CRC and FEC over the whole flit, for data and
+NOP flits alike. A replayed flit therefore carries its original number, and
+the host can tell a replay from a new flit.
+
+ARB/MUX port
+------------
+
+A beat is taken at every rising edge of ``core_clk`` at which ``arb_valid``
+and ``arb_ready`` are both high. Beat 0 has ``arb_last`` low and beat 1 has
+it high. ``arb_ready`` can fall between the two beats of a flit.
+
+A data flit gets the next sequence number, modulo 1024, when its beat 0 is
+taken, and is stored. A NOP flit gets no number and is not stored, but it
+is passed on in its place among the new flits. On a NOP flit only beat 0
+bits 15:0 leave the block; every other bit of both beats is driven as zero.
+
+``arb_ready`` is low:
+
+- while 256 flits are held, for every flit, NOPs included, from the beat 0
+  after the one that filled the buffer (the beat 1 of a flit whose beat 0
+  was taken is always taken);
+- while a replay is pending or in progress and the holding queue has no
+  room for another flit;
+- during a core reset, from the cycle after the synchronized reset is seen
+  until the cycle after the logic is released (see Resets).
+
+Sustained throughput is one flit every two cycles, with ``arb_valid`` held
+high, no replays and ``phy_tx_almost_full`` low.
+
+PHY transmit port
+-----------------
+
+The block drives one beat in every cycle in which ``phy_tx_valid`` is high.
+The two beats of a flit are in consecutive cycles. Between flits there can
+be idle cycles with ``phy_tx_valid`` low, in which ``phy_tx_data``,
+``phy_tx_last`` and ``phy_tx_seq`` are zero.
+
+Replays go out ahead of new flits. A new flit is never sent while a replay
+is pending, and a flit that has started on the port always finishes. New
+flits leave in the order in which they were taken, NOPs included.
+
+Once the block has registered ``phy_tx_almost_full`` high, it starts no new
+flit at the port, new or replayed. At most 8 beats follow the first cycle
+in which the flag is high at the pins. The PHY must accept them.
+
+Receive headers
+---------------
+
+A header is taken in every cycle in which ``phy_rx_valid`` is high and
+``phy_rx_type`` is not 00. At most one header arrives in any two
+consecutive cycles. Sequence numbers compare in serial-number order: ``a``
+comes before ``b`` when ``(b - a) mod 1024`` is between 1 and 511.
+
+The block keeps an acknowledge pointer ``ack``, the last acknowledged
+sequence number, and ``next``, the number that the next data flit will get.
+The held flits are ``ack+1`` to ``next-1``. A flit is sent once its beat 1
+has been at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Header
+     - Outcome
+   * - Acknowledge ``S``
+     - If ``S`` is held and sent, every flit up to and including ``S`` is
+       freed and ``ack`` becomes ``S``. An acknowledge of ``ack`` itself
+       changes nothing. Any other ``S`` is ignored and counted as stale.
+   * - NAK ``S``
+     - If ``S`` is ``ack`` or a held and sent flit, flits up to ``S`` are
+       freed, the selective queue is flushed, and every sent flit after
+       ``S`` is replayed in ascending order. Otherwise it is ignored and
+       counted as stale.
+   * - Selective NAK ``S``
+     - If ``S`` is held and sent, and the queue has room, ``S`` is queued
+       for one replay. If the queue is full, the request is dropped and
+       counted, and the replay timer recovers it. If ``S`` is not held or
+       not sent, the request is dropped and counted as stale.
+
+Queued selective requests are replayed in serial-number order, whatever
+order they arrived in. A queued request whose flit has been acknowledged
+before its turn is dropped when it reaches the head, and counted as stale.
+A request for a flit that is already queued is queued again, and the flit
+is replayed twice.
+
+The block records the most recently queued selective request and its valid
+bit (register ``LAST_SELECTIVE``). The valid bit is cleared when that flit
+is freed by an acknowledge or a NAK, and by the core reset.
+
+Requests that meet:
+
+- A selective NAK that arrives during a go-back-N replay is queued as
+  above and replayed after that pass ends, even if the pass also sends
+  that flit. The host discards the copy.
+- A NAK flushes the selective queue, including requests that arrived
+  before it. The go-back-N pass covers them.
+- An acknowledge that frees a flit in the middle of its replay does not
+  cut the replay short. A flit whose beat 0 is on the port is always sent
+  whole.
+- A read and a write on one bank in one cycle: the read goes first, and
+  the write waits in the holding queue. This is invisible at the ports
+  except as a later ``arb_ready``.
+
+Replay timer
+------------
+
+The timer counts ``core_clk`` cycles while at least one sent flit is
+unacknowledged. It restarts from zero on every acknowledge or NAK that
+frees a flit and whenever a replay pass starts, and it is held while a
+replay pass is in progress. When it reaches ``REPLAY_TIMEOUT``, every sent
+unacknowledged flit is replayed as for a NAK of ``ack``, and the timeout
+counter and status bit are set.
+
+Every go-back-N pass, from a NAK or a timeout, adds one to the count of
+replays without progress, which saturates at 15. An acknowledge or NAK that
+frees a flit clears the count. ``phy_retrain`` is high while the count is
+above ``RETRAIN_THRESHOLD``. Selective replays do not count.
+
+Latency
+-------
+
+A selective NAK at the pins in cycle 0, with no replay pending and
+``phy_tx_almost_full`` low, gives the first beat of its replay at the pins
+in cycle 10 at the latest, after any flit already started on the port.
+
+Resets
+------
+
+Each reset pin is synchronized into its own domain. Assertion is
+synchronized too, so every flop of a domain leaves and enters reset at a
+clock edge. Within a domain the ports are closed one cycle before the logic
+behind them is reset and are opened one cycle after it is released, so no
+transfer is taken while that logic is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Minimum
+     - Effect
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - Empties the buffer and the selective queue, clears all retry state,
+       counters, thresholds and the replay timer setting to their reset
+       values, lowers ``arb_ready``, ``phy_tx_valid`` and ``phy_retrain``.
+       AXI accesses during it answer SLVERR.
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - Lowers every AXI ready and valid output and returns the AXI channels
+       to idle. Traffic, registers and thresholds are unchanged.
+
+After a core reset, if the first beat that the ingress takes has
+``arb_last`` high, it is the remainder of a flit cut by the reset and is
+discarded. A first beat with ``arb_last`` low is beat 0 of a new flit and is
+kept. The first data flit after a core reset gets sequence number 0, and
+``ack`` is 1023.
+
+The first access after either reset, in its first cycle with ready high,
+is taken normally.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. All of them are clocked by
+``core_clk`` and cleared only by the core reset. A write honours
+``s_axi_wstrb`` byte by byte. A write to a read-only register is ignored
+and answers OKAY. An address outside the table answers DECERR, and address
+bits 1:0 are ignored. While the core domain is in reset every access
+answers SLVERR, and writes have no effect. A read and a write of one
+register that meet are ordered write first if the write's response was
+given first, and are otherwise free in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 66
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``STATUS``
+     - W1C
+     - bit 0 replay timeout, bit 1 retrain requested, bit 2 selective queue
+       overflow, bit 3 stale header, bit 4 parity error in a replayed flit;
+       bits 31:5 reserved, read as zero. A bit
+       is set by its event and cleared by writing 1; an event in the cycle
+       of the clear leaves the bit set.
+   * - 0x04
+     - ``OCCUPANCY``
+     - RO
+     - bits 8:0 flits held (0 to 256), bits 20:16 requests in the selective
+       queue (0 to 16), bit 24 replay in progress
+   * - 0x08
+     - ``POINTERS``
+     - RO
+     - bits 9:0 ``next``, bits 25:16 ``ack``
+   * - 0x0C
+     - ``LAST_SELECTIVE``
+     - RO
+     - bits 9:0 most recently queued selective request, bit 31 its valid
+       bit
+   * - 0x10
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - bits 15:0 timer limit in ``core_clk`` cycles, reset value 0x1000;
+       0 is read as 1
+   * - 0x14
+     - ``RETRAIN_THRESHOLD``
+     - RW
+     - bits 3:0 replays without progress allowed, reset value 2
+   * - 0x18
+     - ``FLITS_SENT``
+     - RO
+     - data flits sent for the first time
+   * - 0x1C
+     - ``FLITS_REPLAYED``
+     - RO
+     - flits sent again by a replay
+   * - 0x20
+     - ``ACKS``
+     - RO
+     - acknowledges received
+   * - 0x24
+     - ``NAKS``
+     - RO
+     - NAKs received
+   * - 0x28
+     - ``SELECTIVE_NAKS``
+     - RO
+     - selective NAKs received
+   * - 0x2C
+     - ``DROPPED``
+     - RO
+     - selective requests dropped, on a full queue or as stale
+   * - 0x30
+     - ``TIMEOUTS``
+     - RO
+     - replay timer expiries
+   * - 0x34
+     - ``FULL_STALLS``
+     - RO
+     - ``core_clk`` cycles in which a full buffer held off a new flit
+
+Counters are 32 bits and wrap.
