@@ -1,0 +1,6 @@
+# Tool commands
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL   := laypnr
+SIM_TOOL   := poppy
+EQ_TOOL    := eqcheck
