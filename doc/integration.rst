@@ -1,0 +1,134 @@
+Ammer-LLRB integration notes
+============================
+
+Ammer-LLRB is delivered as a hard block, ``llrb``, with its GDS, LEF,
+Liberty, netlist, SPEF and SDC. At the planned size the die is about
+290 x 190 um, and the outline is fixed at RTL freeze. The block uses every
+layer up to M9, M1 to M7 for signals and M8 and M9 for its grid, so no chip
+signal can be routed over it. The ports and registers are specified in
+``doc/interface.rst``.
+
+Pins
+----
+
+=======  =================================================================
+Side     Ports
+=======  =================================================================
+west     ``arb_valid``, ``arb_last``, ``arb_data``, ``arb_ready``, on M4
+         and M6
+east     ``phy_tx_*``, ``phy_rx_*``, ``phy_retrain``, on M4 and M6
+south    ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n`` near the
+         middle, the scan ports further east, and ``s_axi_*`` east of the
+         macro block, all on M5 and M7
+=======  =================================================================
+
+Every port is registered inside the block behind one buffer. The chip side
+of a port path may take up to 425 ps for the ARB/MUX in both directions,
+470 ps for the PHY outputs, 520 ps for the PHY inputs and 750 ps for
+AXI4-Lite, counted from the mean clock arrival at the block's registers.
+
+Clocks
+------
+
+``core_clk`` runs at 1.06 GHz (943 ps). You must derive ``axi_clk``
+(1,886 ps) from ``core_clk`` by dividing by two outside the block, with
+every rising edge of ``axi_clk`` on a rising edge of ``core_clk``. The two
+rising edges may differ by at most 20 ps at the block pins, because every
+path between the two clocks inside the block is single-cycle and is timed
+with that allowance. The block balances both trees to the same insertion
+delay, so match the chip's insertion to the two pins as well.
+
+In scan shift, drive both clock pins from the tester at 100 MHz with
+aligned edges.
+
+Resets
+------
+
+Both resets are asserted low and asynchronous. Each is synchronized in its
+own domain, on assertion as well as release, so its clock must run while
+the reset is asserted. Hold ``core_rst_n`` low for at least 8 ``core_clk``
+cycles and ``axi_rst_n`` for at least 8 ``axi_clk`` cycles. Either reset
+can be applied alone, and the two can overlap in any order. Their effects
+are given in ``doc/interface.rst`` (section Resets).
+
+A core reset loses every unacknowledged flit and restarts numbering at 0,
+so apply it only together with a reinitialization of the link. It can
+also cut a flit on the PHY port between its two beats, and the PHY must
+discard such a half flit. An AXI reset drops a response that is still
+owed, so reset the AXI master or its interconnect port at the same time.
+
+In ``scan_mode`` the reset pins drive the domain resets directly.
+
+Power
+-----
+
+The block draws about 71 mW at full load, 48 mW of it in the macros, an
+estimate from a typical-only SRAM model. Its supply pins in the LEF are
+its M9 straps, 2 um wide, with each rail repeating every 20 um. Place the
+bumps, or the chip grid's connections, on these straps at a pitch of 40 um
+or less for each rail over the whole block. The specification's limit of
+3% static drop per rail at 0.63 V is this block's share, measured from its
+M9 straps, and the chip's drop above M9 adds to it.
+
+Logical PHY
+-----------
+
+The PHY has no per-beat handshake and must take every beat with
+``phy_tx_valid`` high. ``phy_tx_almost_full`` must be high while the
+transmit FIFO has room for 8 beats or fewer. The PHY must accept up to 8
+beats after the first cycle in which the flag is high at the pins. The
+block sends at most 7 by design.
+
+For every data flit the PHY must write ``phy_tx_seq`` into the sequence
+number field (beat 0 bits 15:6) and then compute CRC (beat 1 bits
+975:912) and FEC (beat 1 bits 1023:976, driven as zero) over the whole
+flit, so a replay carries its original number. It must compute CRC and FEC
+for NOP flits too and leave their header bits as they are, because these
+carry the acknowledges for the other direction. Decoded receive headers
+must arrive at most one in any two consecutive cycles. While
+``phy_retrain`` is high, the PHY should retrain the link.
+
+A parity error in a replayed flit only sets ``STATUS`` bit 4. The CRC that
+the PHY computes covers the corrupted data, so the host cannot detect it.
+
+ARB/MUX
+-------
+
+A beat is taken at every rising edge at which ``arb_valid`` and
+``arb_ready`` are both high. The ARB/MUX must hold ``arb_valid``,
+``arb_last`` and ``arb_data`` until the beat is taken. ``arb_ready`` is
+registered and does not depend on ``arb_valid``. It can fall between the
+two beats of a flit, and it stays low for NOP flits as well while 256
+flits are held. A flit is two beats in consecutive cycles at full rate,
+one flit every two cycles.
+
+After a core reset the block discards a first beat that has ``arb_last``
+high, so the ARB/MUX can either finish the flit that the reset cut or
+start a new one.
+
+AXI4-Lite slave
+---------------
+
+The slave has 8 address bits at word addresses (bits 1:0 are ignored), 32
+data bits and byte strobes, and no ``awprot`` or ``arprot``. It holds one
+write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are
+high while no write is in progress, address and data can arrive in either
+order, and each ready stays low after its handshake until the write
+response is accepted. ``s_axi_arready`` stays low from a read handshake
+until the read response is accepted. Responses come a few ``axi_clk``
+cycles later, with no fixed latency.
+
+An address outside the map answers DECERR. A write to a read-only register
+is ignored and answers OKAY. During a core reset every access answers
+SLVERR and writes have no effect.
+
+Scan
+----
+
+Tie ``scan_en`` and ``scan_mode`` low in functional operation. The only
+other mode is scan shift, in which both are held at 1 and the tester may
+take 3 ns of the 10 ns period at each port. ``scan_mode`` opens every
+clock gate. ``scan_in[31:0]`` and ``scan_out[31:0]`` serve 32 chains of at
+most 500 flops, chains 0 to 30 on ``core_clk`` and chain 31 on
+``axi_clk``. The reset synchronizer flops are on no chain. Capture is not
+timed at speed. The chain order is in the hand-off netlist.
