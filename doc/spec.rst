@@ -1,0 +1,489 @@
+Ammer-LLRB specification
+========================
+
+Ammer-LLRB is the transmit retry buffer of the CXL 3 link layer in a x16
+memory expander. It takes 256-byte flits from the ARB/MUX as two 1024-bit
+beats, gives every data flit a 10-bit sequence number, keeps it in 16 SRAM
+macros (``fakeram_256x128``) until the host acknowledges it, and passes it
+on to the logical PHY. Receive headers from the PHY carry acknowledges,
+go-back-N NAKs and selective NAKs, and the block replays stored flits ahead
+of new traffic. It runs at 1.06 GHz in ASAP7 and is built flat as one level,
+``llrb``.
+
+The ports and registers are specified in ``doc/interface.rst``, which wins
+wherever this plan differs from it.
+
+Data flow
+---------
+
+The ingress registers each beat, reads the flit type from beat 0 bits 1:0
+and gives a data flit the next sequence number when its beat 0 is taken.
+It packs the flit into two bank words with a parity bit per macro. The
+slices write both words into the bank that the sequence number's parity
+selects, and pass the beats east at the same time to the merger, which
+drives the PHY. A NOP flit is neither numbered nor stored. Only its 16
+header bits travel through the block, in its place among the new flits.
+
+Sustained throughput is one flit every two cycles, 1.085 Tb/s against the
+port's 1.024 Tb/s. The PHY therefore fills its transmit FIFO at full load
+and holds the block off with ``phy_tx_almost_full`` about one cycle in 17.
+
+Receive headers enter on the east side and reach the scheduler, which
+frees acknowledged flits and schedules replays. The merger sends a replay
+ahead of new flits, which wait in the holding queue meanwhile.
+
+Units
+-----
+
+Each module is in a file of its own. The SRAMs, clock gates and reset
+synchronizers are instantiated only through their wrappers.
+
+=========================  ==========================================================  ===========
+Module                     Function                                                    Region
+=========================  ==========================================================  ===========
+``llrb``                   top, wiring only
+``llrb_ingress``           input register, NOP decode, numbering, packing, parity      west
+``llrb_hold_queue``        flits that wait for a bank or behind a replay               west
+``llrb_slice`` (4)         256 bits of each word: write and read registers, bank mux,  channels
+                           parity check, output merge
+``llrb_sram`` (16)         wrapper of ``fakeram_256x128``                              macro block
+``llrb_header_decoder``    receive header register, type decode, window check          east
+``llrb_scheduler``         pointers, go-back-N state, selective queue, replay timer,   central
+                           slot decision                                               channel
+``llrb_merger``            output register, replay priority, NOP mask, flow control    east
+``llrb_csr``               AXI4-Lite slave, registers and counters                     south-east
+``llrb_clock_gate``        clock gate wrapper                                          leaves
+``llrb_reset_sync``        reset synchronizer wrapper, one for each domain             south
+=========================  ==========================================================  ===========
+
+``HOLD_FLITS`` sets the depth of the holding queue. It is accepted from 1
+to 3 with throughput unchanged, and is chosen after the first synthesis
+(see Budgets).
+
+Buffer
+------
+
+Bank 0 holds the even sequence numbers and bank 1 the odd ones. A bank is
+eight macros side by side, so a bank word is 1024 bits and macro ``k``
+holds word bits ``128k+127`` to ``128k``. Flit ``s`` lives in bank
+``s[0]`` at addresses ``{s[7:1], 0}`` (word 0) and ``{s[7:1], 1}``
+(word 1). Both banks together hold 256 flits.
+
+==========  ==================================  ==================================
+Word bits   Word 0                              Word 1
+==========  ==================================  ==================================
+975:0       beat 0 bits 975:0                   beat 1 bits 975:0
+999:976     beat 0 bits 999:976                 beat 0 bits 1023:1000
+1007:1000   parity, bit ``1000+k`` for the      as word 0
+            data bits of macro ``k``
+1017:1008   sequence number                     as word 0
+1023:1018   zero                                zero
+==========  ==================================  ==================================
+
+Every beat bit stays in the macro column of its word bit, so slice ``j``
+handles word bits ``256j+255`` to ``256j`` in both banks and no data wire
+crosses between slices. The FEC field (beat 1 bits 1023:976) is not
+stored. A read takes two cycles on one bank, and beat 0 of a replay needs
+both words.
+
+On every replay read each slice checks the parity of its macros. A
+mismatch sets ``STATUS`` bit 4 and the flit is still sent. The stored
+sequence number drives ``phy_tx_seq`` for a replayed flit, so the number
+travels with its data through the read pipeline.
+
+Slot and pipeline
+-----------------
+
+New flits arrive at most one every two cycles and alternate banks, so
+each bank is half busy with writes. The scheduler decides once per
+two-cycle slot which flit is read and which is written. Its loop (header
+compare, queue head, read pointer and address registers) is pipelined over
+the two cycles of the slot, with a register between the compare stage and
+the update stage, so no multicycle path is needed. A request that enters
+the queue in the compare stage can be taken by the update stage of the
+same slot. Each slice has its own copy of the address, enable and
+write-enable registers, so the update stage drives four register sets
+along the central channel instead of the pins of 16 macros.
+
+A read wins its bank. A write that loses goes to the holding queue. While a
+replay is pending or in progress, flits already taken wait in the holding
+queue for both their write and their send, so new flits still leave in the
+order in which they were taken.
+
+``phy_tx_almost_full`` is registered at the port and enters the compare
+stage. From the slot whose compare stage sees it high, no flit is started,
+new or replayed. A flit decided in cycle ``d`` has its beats at the pins
+in cycles ``d+5`` and ``d+6``. With the flag at the pins in cycle 0, the
+last flit decided without it is decided in cycle 1, so at most 7 beats
+follow, within the 8 that the PHY must accept.
+
+Latency
+~~~~~~~
+
+A selective NAK at the pins in cycle 0, with no replay pending and the
+PHY not full, takes this path.
+
+=====  ==================================================================
+Cycle  Step
+=====  ==================================================================
+0      header at the pins, registered at the end of the cycle
+1      window check, compare with the pointers and the queue head, insertion
+2      update stage chooses the read, and the slices register the word 0
+       address
+3      the bank takes word 0, and the slices register the word 1 address
+4      the bank takes word 1, and word 0 is captured
+5      word 1 is captured and beat 0 is merged in the slices
+6      beat 0 crosses to the east output register
+7      beat 0 at the pins
+=====  ==================================================================
+
+A header that arrives in the second cycle of a slot waits one cycle for
+the next compare stage, so the worst uncontended figure is 8 cycles
+against the limit of 10.
+
+Retry rules
+-----------
+
+The outcome of every header, the timer and the registers are fixed in
+``doc/interface.rst`` (sections Receive headers, Replay timer and
+Registers). The points below say how the scheduler meets them.
+
+- The scheduler keeps ``ack``, ``next`` and ``sent``. Held flits are
+  ``ack+1`` to ``next-1``, and of these ``ack+1`` to ``sent-1`` have been
+  sent. All three compare in serial-number order.
+- A go-back-N pass, from a NAK or the timer, reads every sent flit after
+  the named one in ascending order and flushes the selective queue.
+- The selective queue holds 16 requests in the serial-number order of
+  their sequence numbers. The order does not depend on ``ack``, because
+  the held flits always lie within 256 numbers of one another. The
+  decode stage inserts each request in its place and the slot loop reads
+  only the head. A head whose flit has been acknowledged is dropped and
+  counted as stale. An insertion and a removal in the same cycle both
+  take effect.
+- The replay timer restarts when a pass starts and is held while a pass
+  runs, so an expiry cannot cut a pass short.
+- ``LAST_SELECTIVE`` records the most recently queued request. Its valid
+  bit is cleared when that flit is freed and by the core reset, so the B0
+  duplicate drop cannot hit a new flit with the same number after the
+  sequence space wraps.
+- Thresholds and the timer limit are core-domain registers. AXI writes
+  load them and only the core reset clears them.
+
+Clocks and modes
+----------------
+
+============  ========  ========================================================
+Clock         Period    Source
+============  ========  ========================================================
+``core_clk``  943 ps    port ``core_clk``
+``axi_clk``   1,886 ps  port ``axi_clk``, ``core_clk`` divided by two outside the
+                        block, rising edges aligned
+shift         10 ns     tester clock on both ports
+============  ========  ========================================================
+
+Both functional clocks are created on their ports with a common origin, so
+every path between them is timed as synchronous, single-cycle at the
+faster edge, and needs no synchronizer. The sign-off configuration
+declares them related. The two pins may differ by up to 20 ps at their
+rising edges, and the functional constraints add 20 ps to the setup and
+hold uncertainty of the paths between the two clocks to cover it. The
+AXI4-Lite ports are timed against ``axi_clk``.
+
+A write request crosses to the core domain as a level held for one
+``axi_clk`` cycle, and the core side acts only in the first of its two
+``core_clk`` cycles. Read data is captured from the core registers at an
+``axi_clk`` edge.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``scan_mode`` are held at 1 by case analysis. Scan capture is not a timed
+mode.
+
+Resets
+------
+
+Each reset pin enters a ``llrb_reset_sync`` wrapper in its own domain.
+Two synchronizer flops take assertion and release alike, and two ordinary
+flops delay the result by two more cycles. The logic reset is the last
+delay stage. The port output, which closes the ports, is high while the
+synchronized reset or either delay stage is high. The port registers take
+it one cycle ahead of the pins, so at the pins the ports close one cycle
+before the logic is reset and open one cycle after it is released. Flops
+that need a reset take it synchronously, because the ASAP7 scan flops have
+no asynchronous reset. In ``scan_mode`` both outputs follow the pin.
+
+A core reset alone empties the buffer and the queue and makes AXI
+accesses answer SLVERR. An AXI reset alone closes the AXI channels and
+leaves traffic and registers as they are. A write whose address and data
+were both taken before the AXI ports close is still performed, and its
+response is lost with the reset.
+
+After a core reset the ingress discards the first beat that it takes only
+if that beat has ``arb_last`` high, because it is then the beat 1 of a
+flit that the reset cut. A first beat with ``arb_last`` low is beat 0 of a
+new flit and is kept.
+
+The minimum length covers one cycle of sampling uncertainty at the pin
+and what the reset must clear. Synchronous reset clears every pipeline
+stage at one edge, and the reset opens the clock gates in the same cycle.
+No handshake waits across the domains, because the AXI side answers an
+access from the core state that it samples and does not wait for the
+core side. Each reset therefore needs 2 cycles of its own clock.
+
+===============  ========  ===================
+Reset            Needs     Minimum
+===============  ========  ===================
+``core_rst_n``   2 cycles  8 ``core_clk`` cycles
+``axi_rst_n``    2 cycles  8 ``axi_clk`` cycles
+===============  ========  ===================
+
+The minimum leaves 6 cycles of margin for the reset source. The ports stay
+closed for 2 cycles longer than the synchronized pulse.
+
+Clock gating and NOP handling
+-----------------------------
+
+Clock gates are ``llrb_clock_gate`` wrappers at the leaves of the tree,
+each in front of at most 64 flops of one register. A gate higher in the
+tree would race its enable against the clock root. Each enable comes from
+a flop, or from the beat type at the port for the input payload register.
+Every gate whose register holds state that matters after reset is enabled
+while its domain is in reset, and ``scan_mode`` opens every gate.
+
+During idle only NOP flits flow. The input payload, holding queue
+payload, slice and output payload registers and the macros do not clock on
+NOP beats. A NOP flit keeps its 16 header bits (beat 0 bits 15:0), because
+they carry the acknowledges for the other direction. These bits, the NOP
+flag and ``phy_tx_valid`` travel in narrow registers that are always
+clocked. After the output register, the payload and ``phy_tx_seq`` are
+ANDed with the inverted NOP flag and ``phy_tx_valid``, and the header bits
+with ``phy_tx_valid`` alone. A NOP therefore leaves the pins with only its
+header set, and an idle cycle leaves them all zero, whatever the gated
+registers hold. The PHY computes CRC and FEC for every flit, NOPs included.
+
+Scan
+----
+
+The flops are swapped for SDFH scan flops after the floorplan and stitched
+by location after the first global placement into 32 chains. Chains 0 to
+30 are on ``core_clk`` and chain 31 is on ``axi_clk``. A chain holds at
+most 500 flops and does not end on a synchronizer stage. The synchronizer
+stages are the only flops left out. At about 10,500 core flops with the
+spare flops, a core chain holds about 350.
+
+Spare cells
+-----------
+
+Spare cells are placed as clusters after global placement. A cluster holds
+a NAND2, a NOR2, an XOR2, an AOI22, an AO22 with an inverter to serve as a
+mux (the kit has no mux cell), one more inverter, a tie-low cell and two
+SDFH flops on the ``core_clk`` tree and in a core chain. Their inputs are
+tied low.
+
+The clusters are placed at 3% of the placed instances, taps included and
+fill left out. At about 31,000 cells and 9,600 taps this is about 1,200
+spare cells in 120 clusters, on a grid of about 16 um against the 40 um
+bound. The tree, hold and repair buffers add about 3,600 cells later,
+which leaves about 2.7% against the 2% required. Twelve extra clusters
+lie beside the selective-queue logic in the central channel and three
+beside ``llrb_csr``, for the B0 changes. The share and the distance to
+every flop are measured on the routed database.
+
+Floorplan
+---------
+
+The core is a rectangle. The macros form a block of two rows in the
+middle, bank 0 along the north core edge and bank 1 along the south core
+edge, flush with the edge, so the core height is that of the macro column.
+Each row is four face-to-face pairs. In a pair the west macro is mirrored
+(MY) and the east one is R0, so both pin edges face the pair's channel.
+Neighbouring pairs stand back to back with no rows between them. Macro
+``k`` of bank 0 sits directly above macro ``k`` of bank 1, so each channel
+runs the full height and serves four macros. Only R0 and MY are used,
+because the macro pins are on M4 and a rotated macro would need wrong-way
+access. A horizontal channel between the rows carries the scheduler. The
+west and east regions hold the units that the table under Units places
+there, and ``llrb_csr`` sits in the south-east corner.
+
+The write bus flows east from the west region and thins as each channel
+takes its 256 bits. The merged output bus grows by 256 bits at each
+channel and flows east to the output register. The ARB/MUX pins are on
+the west edge and the PHY pins on the east edge, on M4 and M6. The clock
+and reset pins are at the south end of the channel nearest the middle of
+the south edge, the scan pins at the south end of channel 3, and the
+AXI4-Lite pins on the south edge east of the macro block, all on M5 and
+M7.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+=====================  ==========================================  =================
+Quantity               Derivation                                  Value
+=====================  ==========================================  =================
+Macro area             16 x 16.72 x 84 um                          22,472 um2
+Cell area              about 30,000 cells after synthesis          about 6,000 um2
+Tap area               about 9,600 taps of 0.029 um2               about 280 um2
+Channel width          14 um of tapped rows and a 2 um row halo    18 um
+                       on each side
+Core height            84 + 18 + 84 um                             186 um
+Macro block width      4 x (16.72 + 18 + 16.72) um                 205.8 um
+Core width             (22,472 + 6,000 + 280) / (0.54 x 186)       about 286 um
+Aspect                 286 / 186                                   1.54 to 1
+West and east          286 - 205.8, split 50 to 40                 about 45 and 36 um
+Die                    core and 2.16 um (8 rows) on each side      about 290 x 190 um
+=====================  ==========================================  =================
+
+Rows under 14 um beside a macro get no taps, and the sign-off puts every
+cell within 30 um of a tap, which sets the channel width. The core width
+follows from the synthesized area at 54% utilization (cells, taps and
+macros over the core), and the floorplan script computes it again from the
+netlist. An aspect of 1.6 to 1 would need about 7,400 um2 of cells and
+taps. The outline joins the specification's limits at RTL freeze.
+
+Any vertical cut through the macro block is crossed by 1,024 data wires,
+the remaining write bus and the output bus, plus about 40 control wires.
+They run over the macros on M6, the only horizontal signal layer above the
+macro obstruction (M1 to M4). The two macro rows are 168 um high, which is
+2,625 tracks at the 64 nm pitch. The via stacks of the M8 straps block
+about 290 of them, so about 2,330 remain and the crossing wires take 46%.
+To keep these tracks free, the grid puts no straps on M6 or M7 over the
+macros.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on the rows, M5 straps at 5.4 um pitch over
+the rows and over the macros, where they meet the macros' M4 supply pins,
+and the main mesh on M8 (horizontal) and M9 (vertical). The M8 straps are
+1 um wide, one VDD and one VSS in every 20 um. The M9 straps are 2 um
+wide at the same pitch. Via stacks join M5 to M8 where they cross. Signals
+use M1 to M7.
+
+The grid is fed from bumps on the M9 straps at a pitch of 40 um for each
+rail. The sign-off is given each bump as its pad footprint on the strap
+rather than as a point. The macros draw 48 mW (3 mW each) and the cells
+about 23 mW, about 1.7 W/mm2 over the macro block. Point sources at 50 um
+give about 3.5% drop at 0.63 V. The drop scales about with the square of
+the pitch, so 40 um gives about 2.2% before the footprints spread the
+current further. This is an estimate, and the drop is judged by the
+sign-off at the slow corner (0.63 V) against 3% per rail.
+
+Timing budget
+-------------
+
+The period is divided as follows at the slow corner. Macro figures rest
+on a typical-only model and are estimates.
+
+=====================================================  ============  ==============
+Item                                                   Cost          Left
+=====================================================  ============  ==============
+Period                                                               943 ps
+Setup uncertainty                                      28 ps         915 ps
+5% OCV on the path                                     about 44 ps   about 871 ps
+Macro read, 218 ps clock to output plus 10%, less the  190 ps        about 681 ps
+50 ps early macro clock
+Macro input, 50 ps setup plus 10%, plus the 50 ps      105 ps        about 766 ps
+early macro clock
+=====================================================  ============  ==============
+
+The macro clock pins are clocked about 50 ps ahead of the slice registers
+that drive them. This meets the macros' 50 ps hold on 2,208 input pins with
+few buffers, and setup into the macros has room for it. The slot loop has
+a full period in each of its two stages.
+
+=============================  ========  ========
+Port path                      Outside   Inside
+=============================  ========  ========
+ARB/MUX in and out             425 ps    490 ps
+PHY inputs                     520 ps    395 ps
+PHY outputs                    470 ps    445 ps
+AXI4-Lite, on ``axi_clk``      750 ps    1,108 ps
+=============================  ========  ========
+
+Each port path is a buffer and one register. Budgets count from the mean
+clock arrival, so the tree is balanced over the whole block and the
+``axi_clk`` tree is balanced to the insertion delay of the ``core_clk``
+tree.
+
+Budgets
+-------
+
+========================  ============================================  ===========================
+Item                      Budget                                        Measured by
+========================  ============================================  ===========================
+Throughput                one flit every two cycles                     ``test=workload``
+                          (``FIGURE flit_cycles``)
+Latency                   at most 10 cycles                             ``test=selective``
+                          (``FIGURE replay_latency``)
+PHY beats after the flag  at most 8 (7 by design)                       ``test=flow_control``
+Cells                     about 30,000 at ``HOLD_FLITS`` = 2            first synthesis
+Utilization               54% at the floorplan                          floorplan check
+SLVT                      at most 32% of cells                          the project's count
+Idle power                cell power at most 15% of the full-load run   ``test=idle`` against
+                                                                        ``test=workload``
+Static drop               3% per rail at SS, 3 mW per macro             sign-off ``ir``
+Spare cells               at least 2% of instances, a cluster within    spare-cell script on the
+                          40 um of every flop                           routed database
+B0 changes                at most 30 gates each                         ECO gate count
+========================  ============================================  ===========================
+
+The statement of work estimates about 50,000 cells (section Scope). The
+function as planned needs about 30,000 at ``HOLD_FLITS`` = 2, and a depth
+step moves about 4,000, so depths 1 to 3 span about 26,000 to 34,000 and
+none reaches the estimate. The planned size is therefore corrected to
+about 30,000 cells, and nothing is added to reach a size. The depth is set
+after the first synthesis to the one that comes nearest to the estimate.
+The measured count and the chosen depth are recorded here after the first
+synthesis. The ``cells`` setting of the specification's limits is 100,000.
+
+The idle budget is at risk from the clock tree above the gates, which
+still toggles in idle. It is measured from the first routed database.
+
+B0 respin
+---------
+
+B0 is a metal-only ECO on the A0 routed database. Each change takes at
+most 30 gates from spare cells and tie-offs. No base cell is added, moved
+or resized, and nothing below M1 changes.
+
+1. A selective NAK equal to the valid ``LAST_SELECTIVE`` record is dropped
+   rather than queued. It is not counted in ``DROPPED``. Ten XOR2 compare
+   the incoming number with the record, a NOR and NAND tree with the valid
+   bit gives the match, and the match suppresses the push. This is about
+   24 gates on the NAK-to-queue path.
+2. ``STATUS`` bit 5 is a sticky bit, set in any cycle in which a full
+   buffer holds off a new flit, and cleared by writing 1 over AXI4-Lite.
+   A spare ``core_clk`` flop holds it, because a one-cycle stall can fall
+   between ``axi_clk`` edges. It is set from the condition that counts
+   ``FULL_STALLS``, cleared from the existing ``STATUS`` write decode and
+   write data bit 5, and read through the reserved bit 5 of ``STATUS``.
+   This is about 10 gates and the flop.
+
+Each change needs its operands as nets in A0, where synthesis keeps only
+what something reads. A0 therefore keeps ``LAST_SELECTIVE`` with its
+valid bit, the ``FULL_STALLS`` counter, and ``STATUS`` as a
+write-one-to-clear register whose write decode and write data bit 5 are
+registers. The A0 layout keeps 150 ps of setup slack at the slow corner on
+the push paths of the selective queue, which covers the five gate levels of
+change 1 and its wires to the spare clusters. The gates of each change are
+counted against the A0 netlist before the respin is scripted.
+
+The RTL change is a patch in ``eco/`` that make applies to a copy, so the
+A0 RTL and scripts stay as they are and still rebuild A0. The ECO script
+works on the A0 routed database. The B0 netlist is proved equivalent to
+the patched RTL, and B0 is signed off to the A0 limits with its own
+configuration, a ``[frozen]`` table and its own targets. A layer XOR
+against the A0 GDS must show no difference below M1.
+
+Known weaknesses
+----------------
+
+- The PHY computes CRC over the flit that it receives. A parity error in a
+  replayed flit sets ``STATUS`` bit 4, but the flit leaves with a valid CRC
+  and the host accepts the corrupted data.
+- While 256 flits are held, NOP flits are held off too, so no acknowledge
+  for the other direction leaves the block. A partner that holds off its
+  own acknowledges while its buffer is full stalls with this block until
+  the replay timers expire and the link retrains.
+- In B0 a genuine second selective NAK for a flit whose replay was lost
+  matches the record and is dropped. The replay timer recovers it.
+- A core reset can cut a flit on the PHY port between its beats.
