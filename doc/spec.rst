@@ -202,12 +202,13 @@ Resets
 ------
 
 Each reset pin enters a ``llrb_reset_sync`` wrapper in its own domain.
-Two synchronizer flops take assertion and release alike, and two ordinary
-flops delay the result by two more cycles. The logic reset is the last
-delay stage. The port output, which closes the ports, is high while the
-synchronized reset or either delay stage is high. The port registers take
-it one cycle ahead of the pins, so at the pins the ports close one cycle
-before the logic is reset and open one cycle after it is released. Flops
+Two synchronizer flops take assertion and release alike, and one ordinary
+flop delays the result by a cycle to give the logic reset. The port reset,
+which closes the ports, is high while the synchronized reset or the logic
+reset is high, and the port registers take it at the next edge. The last
+handshake can therefore happen at the edge before the one at which the
+logic reset first acts, and the ports open one cycle after the logic is
+released. Flops
 that need a reset take it synchronously, because the ASAP7 scan flops have
 no asynchronous reset. In ``scan_mode`` both outputs follow the pin.
 
@@ -237,7 +238,7 @@ Reset            Needs     Minimum
 ===============  ========  ===================
 
 The minimum leaves 6 cycles of margin for the reset source. The ports stay
-closed for 2 cycles longer than the synchronized pulse.
+closed for one cycle longer than the synchronized pulse.
 
 Clock gating and NOP handling
 -----------------------------
