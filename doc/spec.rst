@@ -74,22 +74,23 @@ Word bits   Word 0                              Word 1
 ==========  ==================================  ==================================
 975:0       beat 0 bits 975:0                   beat 1 bits 975:0
 999:976     beat 0 bits 999:976                 beat 0 bits 1023:1000
-1007:1000   parity, bit ``1000+k`` for the      as word 0
-            data bits of macro ``k``
-1017:1008   sequence number                     as word 0
-1023:1018   zero                                zero
+1009:1000   sequence number                     as word 0
+1015:1010   zero                                zero
+1023:1016   even parity, bit ``1016+k`` over    as word 0
+            the 128 bits of macro ``k``
+            (macro 7 over bits 1015:896)
 ==========  ==================================  ==================================
 
 Every beat bit stays in the macro column of its word bit, so slice ``j``
-handles word bits ``256j+255`` to ``256j`` in both banks and no data wire
-crosses between slices. The FEC field (beat 1 bits 1023:976) is not
+handles word bits ``256j+255`` to ``256j`` in both banks. Only the eight
+stored parity bits pass from slice 3 to the other slices. The FEC field (beat 1 bits 1023:976) is not
 stored. A read takes two cycles on one bank, and beat 0 of a replay needs
 both words.
 
 On every replay read each slice checks the parity of its macros. A
-mismatch sets ``STATUS`` bit 4 and the flit is still sent. The stored
-sequence number drives ``phy_tx_seq`` for a replayed flit, so the number
-travels with its data through the read pipeline.
+mismatch sets ``STATUS`` bit 4 and the flit is still sent. The merger
+takes ``phy_tx_seq`` from the sequence number that the scheduler sends
+with each beat. The stored number is covered by the parity of macro 7.
 
 Slot and pipeline
 -----------------
