@@ -1,0 +1,155 @@
+// PHY output stage
+
+module llrb_merger (
+  input  logic          clk,
+  input  logic          port_reset,
+  input  logic          logic_reset,
+  input  logic          scan_mode,
+  input  logic          phy_tx_almost_full,
+  input  logic          beat_valid,
+  input  logic          beat_last,
+  input  logic          beat_replay,
+  input  logic          beat_nop,
+  input  logic [9:0]    beat_seq,
+  input  logic [15:0]   nop_header,
+  input  logic [1023:0] slice_data,
+  input  logic [3:0]    slice_parity_error,
+  output logic          phy_tx_valid,
+  output logic          phy_tx_last,
+  output logic [1023:0] phy_tx_data,
+  output logic [9:0]    phy_tx_seq,
+  output logic          almost_full,
+  output logic          flit_sent,
+  output logic          event_flit_replayed,
+  output logic          event_parity_error
+);
+
+  // The slices deliver a beat four cycles after its slot decision
+  localparam int STAGES         = 4;
+  localparam int PAYLOAD_GROUPS = 16;
+
+  logic        stage_valid  [STAGES];
+  logic        stage_last   [STAGES];
+  logic        stage_replay [STAGES];
+  logic        stage_nop    [STAGES];
+  logic [9:0]  stage_seq    [STAGES];
+  logic [15:0] stage_header [STAGES];
+
+  logic          almost_full_q;
+  logic          valid_q;
+  logic          last_q;
+  logic          data_q;
+  logic          replay_q;
+  logic [9:0]    seq_q;
+  logic [15:0]   header_q;
+  logic [1023:16] payload_q;
+  logic          sent_q;
+  logic          replayed_q;
+  logic          parity_error_q;
+
+  logic          out_valid;
+  logic          out_data;
+  logic [15:0]   out_header;
+  logic          payload_enable;
+
+  // Register the flow control input
+  always_ff @(posedge clk) begin
+    almost_full_q <= phy_tx_almost_full;
+  end
+
+  // Delay the beat to meet its data from the slices
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      for (int stage = 0; stage < STAGES; stage++) begin
+        stage_valid[stage] <= 1'b0;
+      end
+    end else begin
+      stage_valid[0] <= beat_valid;
+      for (int stage = 1; stage < STAGES; stage++) begin
+        stage_valid[stage] <= stage_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_last[0]   <= beat_last;
+    stage_replay[0] <= beat_replay;
+    stage_nop[0]    <= beat_nop;
+    stage_seq[0]    <= beat_seq;
+    stage_header[0] <= nop_header;
+    for (int stage = 1; stage < STAGES; stage++) begin
+      stage_last[stage]   <= stage_last[stage-1];
+      stage_replay[stage] <= stage_replay[stage-1];
+      stage_nop[stage]    <= stage_nop[stage-1];
+      stage_seq[stage]    <= stage_seq[stage-1];
+      stage_header[stage] <= stage_header[stage-1];
+    end
+  end
+
+  // Select the header bits: data from the slices, a NOP's from the queue
+  assign out_valid  = stage_valid[STAGES-1] & ~port_reset;
+  assign out_data   = out_valid & ~stage_nop[STAGES-1];
+  assign out_header = ~out_valid ? 16'b0
+                    : ~stage_nop[STAGES-1] ? slice_data[15:0]
+                    : stage_last[STAGES-1] ? 16'b0
+                    : stage_header[STAGES-1];
+
+  // Output registers, cleared in idle cycles and by the port reset
+  always_ff @(posedge clk) begin
+    valid_q  <= out_valid;
+    last_q   <= out_valid & stage_last[STAGES-1];
+    data_q   <= out_data;
+    replay_q <= out_valid & stage_replay[STAGES-1];
+    seq_q    <= out_data ? stage_seq[STAGES-1] : 10'd0;
+    header_q <= out_header;
+  end
+
+  // Gate the payload on data beats
+  assign payload_enable = out_data | logic_reset;
+
+  for (genvar group = 0; group < PAYLOAD_GROUPS; group++) begin : g_payload
+    logic        payload_clk;
+    logic [62:0] bits_q;
+
+    llrb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (payload_enable),
+      .scan_mode (scan_mode),
+      .gated_clk (payload_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
+      bits_q <= slice_data[16 + group*63 +: 63];
+    end
+
+    assign payload_q[16 + group*63 +: 63] = bits_q;
+  end
+
+  // Count flits on the port and parity errors in replays
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      sent_q         <= 1'b0;
+      replayed_q     <= 1'b0;
+      parity_error_q <= 1'b0;
+    end else begin
+      sent_q         <= valid_q & last_q & data_q & ~replay_q;
+      replayed_q     <= valid_q & last_q & replay_q;
+      parity_error_q <= |slice_parity_error;
+    end
+  end
+
+  // The payload register is not clocked on NOP beats, so the AND after it
+  // zeroes the port from the always-clocked data flag. This is the one gate
+  // between a flop and an output pin.
+  assign phy_tx_data[1023:16] = payload_q & {1008{data_q}};
+  assign phy_tx_data[15:0]    = header_q;
+  assign phy_tx_valid         = valid_q;
+  assign phy_tx_last          = last_q;
+  assign phy_tx_seq           = seq_q;
+
+  assign almost_full         = almost_full_q;
+  assign flit_sent           = sent_q;
+  assign event_flit_replayed = replayed_q;
+  assign event_parity_error  = parity_error_q;
+
+endmodule
