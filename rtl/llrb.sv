@@ -80,7 +80,6 @@ module llrb #(
 
   // Receive headers
   logic [9:0]   header_seq;
-  logic         decoded_ack;
   logic         decoded_nak;
   logic         decoded_free;
   logic         decoded_push;
@@ -197,9 +196,9 @@ module llrb #(
     .beat_last     (beat_last),
     .beat_replay   (beat_replay),
     .beat_nop      (beat_nop),
-    .beat_seq      (beat_seq),
+    .beat_seq      (beat_seq[7:0]),
     .write_data    (write_word[255:0]),
-    .stored_parity (stored_parity),
+    .stored_parity (stored_parity[1:0]),
     .read_parity   (unused_parity[0]),
     .read_data     (slice_data[0]),
     .parity_error  (slice_parity_error[0])
@@ -215,9 +214,9 @@ module llrb #(
     .beat_last     (beat_last),
     .beat_replay   (beat_replay),
     .beat_nop      (beat_nop),
-    .beat_seq      (beat_seq),
+    .beat_seq      (beat_seq[7:0]),
     .write_data    (write_word[511:256]),
-    .stored_parity (stored_parity),
+    .stored_parity (stored_parity[3:2]),
     .read_parity   (unused_parity[1]),
     .read_data     (slice_data[1]),
     .parity_error  (slice_parity_error[1])
@@ -233,9 +232,9 @@ module llrb #(
     .beat_last     (beat_last),
     .beat_replay   (beat_replay),
     .beat_nop      (beat_nop),
-    .beat_seq      (beat_seq),
+    .beat_seq      (beat_seq[7:0]),
     .write_data    (write_word[767:512]),
-    .stored_parity (stored_parity),
+    .stored_parity (stored_parity[5:4]),
     .read_parity   (unused_parity[2]),
     .read_data     (slice_data[2]),
     .parity_error  (slice_parity_error[2])
@@ -252,9 +251,9 @@ module llrb #(
     .beat_last     (beat_last),
     .beat_replay   (beat_replay),
     .beat_nop      (beat_nop),
-    .beat_seq      (beat_seq),
+    .beat_seq      (beat_seq[7:0]),
     .write_data    (write_word[1023:768]),
-    .stored_parity (stored_parity),
+    .stored_parity (stored_parity[7:6]),
     .read_parity   (stored_parity),
     .read_data     (slice_data[3]),
     .parity_error  (slice_parity_error[3])
@@ -270,7 +269,6 @@ module llrb #(
     .ack_seq        (ack_seq),
     .sent_last      (sent_last),
     .header_seq     (header_seq),
-    .decoded_ack    (decoded_ack),
     .decoded_nak    (decoded_nak),
     .decoded_free   (decoded_free),
     .decoded_push   (decoded_push),
@@ -287,7 +285,6 @@ module llrb #(
     .port_reset           (core_port_reset),
     .logic_reset          (core_reset),
     .header_seq           (header_seq),
-    .decoded_ack          (decoded_ack),
     .decoded_nak          (decoded_nak),
     .decoded_free         (decoded_free),
     .decoded_push         (decoded_push),
