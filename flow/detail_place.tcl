@@ -1,0 +1,21 @@
+# Repair and detailed placement
+
+source $::env(FLOW_DIR)/setup.tcl
+load_step $results/3_2_scan.odb
+
+# Buffer the scan enable too, which case analysis holds in the func mode
+estimate_parasitics -placement
+repair_design -case_ports
+
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v
+stage_done detail_place

@@ -1,0 +1,62 @@
+# Layout stages
+
+FLOW_RESULTS  := $(BUILD)/$(TOP)
+FLOW_REPORTS  := $(FLOW_RESULTS)/reports
+FLOW_LOGS     := $(FLOW_RESULTS)/logs
+FLOW_NETLIST  ?= $(FLOW_RESULTS)/1_synth.v
+FLOW_SDC      := constraints/llrb_func.sdc
+FLOW_SDC_ALL  := $(FLOW_SDC) constraints/llrb_common.sdc /opt/signoff/sdc.tcl
+FLOW_COMMON   := flow/setup.tcl flow/settings.tcl
+FLOW_ENV      := env FLOW_DIR=flow RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS) \
+                 NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC)
+STAGE         := flow/run_stage.sh
+LAYOUT_VIEWER := openroad -exit -no_init
+
+.PHONY: check-floorplan
+
+# Floorplan, grid and scan flops
+floorplan: synth
+	@$(STAGE) floorplan -l $(FLOW_LOGS)/2_1_floorplan.log \
+	  -i $(FLOW_NETLIST) $(addprefix -i ,$(FLOW_SDC_ALL) flow/floorplan.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/2_1_floorplan.odb \
+	  -- $(FLOW_ENV) $(PNR) flow/floorplan.tcl
+	@$(STAGE) pdn -l $(FLOW_LOGS)/2_2_pdn.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_SDC_ALL) flow/pdn.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/2_2_pdn.odb -o $(FLOW_REPORTS)/bumps.toml \
+	  -- $(FLOW_ENV) $(PNR) flow/pdn.tcl
+	@$(STAGE) scan_swap -l $(FLOW_LOGS)/2_3_scan_swap.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/2_2_pdn.odb $(FLOW_SDC_ALL) flow/scan_swap.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/2_floorplan.odb \
+	  -- $(FLOW_ENV) $(PNR) flow/scan_swap.tcl
+
+# Placement, scan stitch, reports and picture
+place: floorplan
+	@$(STAGE) global_place -l $(FLOW_LOGS)/3_1_global_place.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_SDC_ALL) flow/global_place.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/3_1_global.odb \
+	  -- $(FLOW_ENV) $(PNR) flow/global_place.tcl
+	@$(STAGE) scan_stitch -l $(FLOW_LOGS)/3_2_scan_stitch.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/3_1_global.odb $(FLOW_SDC_ALL) flow/scan_stitch.tcl flow/scan_util.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/3_2_scan.odb -o $(FLOW_REPORTS)/scan_chains.txt \
+	  -- $(FLOW_ENV) $(PNR) flow/scan_stitch.tcl
+	@$(STAGE) detail_place -l $(FLOW_LOGS)/3_3_detail_place.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/3_2_scan.odb $(FLOW_SDC_ALL) flow/detail_place.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/3_place.odb -o $(FLOW_RESULTS)/3_place.def -o $(FLOW_RESULTS)/3_place.v \
+	  -- $(FLOW_ENV) $(PNR) flow/detail_place.tcl
+	@$(STAGE) place_report -l $(FLOW_LOGS)/3_4_report.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/bumps_VDD.vsrc $(FLOW_RESULTS)/bumps_VSS.vsrc $(FLOW_SDC_ALL) flow/report.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_REPORTS)/place_summary.txt -o $(FLOW_REPORTS)/place_congestion.txt \
+	  -- $(FLOW_ENV) $(PNR) flow/report.tcl
+	@$(STAGE) place_image -l $(FLOW_LOGS)/3_5_image.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/3_place.def flow/image.tcl flow/settings.tcl) \
+	  -o $(FLOW_REPORTS)/place.png \
+	  -- env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow IMAGE_DEF=$(FLOW_RESULTS)/3_place.def \
+	     IMAGE_PNG=$(FLOW_REPORTS)/place.png $(LAYOUT_VIEWER) flow/image.tcl
+	@cat $(FLOW_REPORTS)/place_summary.txt
+
+# Hold the placed design and the settings to the floorplan and scan targets
+check-floorplan: place
+	@env FLOW_DIR=flow CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_NETLIST=$(FLOW_NETLIST) \
+	  $(PNR) flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -v '^read \|^\[INFO\|^generated-by' $(FLOW_LOGS)/check_floorplan.log | tee $(FLOW_REPORTS)/check_floorplan.txt; \
+	  exit $$status
