@@ -74,10 +74,11 @@ proc core_width_for {tap_area} {
   return [expr {ceil($width / $site_width - 1e-9) * $site_width}]
 }
 
-# The pin of a macro sits on a track of the layer above it, so that access
-# needs no wrong-way jog, and MY moves that pin to the east edge.
+# A track of the layer above must cross every macro pin, so that access
+# needs no wrong-way jog. MY moves the pins to the east edge.
 set pin_box [lindex [[lindex [[$macro findMTerm clk] getMPins] 0] getGeometry] 0]
-set pin_x [expr {([um [$pin_box xMin]] + [um [$pin_box xMax]]) / 2}]
+set pin_left [um [$pin_box xMin]]
+set pin_right [um [$pin_box xMax]]
 set pin_y [expr {([um [$pin_box yMin]] + [um [$pin_box yMax]]) / 2}]
 
 proc track_pattern {layer axis} {
@@ -97,6 +98,33 @@ proc snap_to_track {value offset pattern direction} {
   return [expr {round(($origin + $steps * $step - $offset) * 1000) / 1000.0}]
 }
 
+proc pin_on_track {x orient} {
+  global pin_left pin_right macro_width x_track
+  lassign $x_track origin step
+  if {$orient eq "MY"} {
+    set from [expr {$x + $macro_width - $pin_right}]
+    set to [expr {$x + $macro_width - $pin_left}]
+  } else {
+    set from [expr {$x + $pin_left}]
+    set to [expr {$x + $pin_right}]
+  }
+  set track [expr {$origin + ceil(($from - $origin) / $step - 1e-6) * $step}]
+  return [expr {$track <= $to + 1e-6}]
+}
+
+# Step a macro east, a nanometre at a time, until its pins meet a track
+proc step_to_track {x orient {next_orient ""}} {
+  global macro_width
+  for {set nm 0} {$nm < 1000} {incr nm} {
+    set position [expr {round($x * 1000 + $nm) / 1000.0}]
+    if {[pin_on_track $position $orient] &&
+        ($next_orient eq "" || [pin_on_track [expr {$position + $macro_width}] $next_orient])} {
+      return $position
+    }
+  }
+  error "no position near $x puts the pins of a $orient macro on a track"
+}
+
 proc make_floorplan {core_width} {
   global core_margin core_height platform
   set die_width [expr {$core_width + 2 * $core_margin}]
@@ -107,25 +135,26 @@ proc make_floorplan {core_width} {
   source $platform/openRoad/make_tracks.tcl
 }
 
+# Pairs stand back to back exactly, because a sliver between two macros
+# would break the M4 spacing of their obstructions.
 proc place_macros {core_width} {
   global macro_at macro_width macro_height channel_width west_share block_width
-  global core_margin core_height pin_x pin_y
+  global core_margin core_height pin_y x_track
   set west_width [expr {($core_width - $block_width) * $west_share}]
   set x_track [track_pattern M5 X]
   set y_track [track_pattern M4 Y]
   set south_y [snap_to_track $core_margin $pin_y $y_track up]
   set north_y [snap_to_track [expr {$core_margin + $core_height - $macro_height}] $pin_y $y_track down]
-  set x [expr {$core_margin + $west_width}]
+  set west_x [step_to_track [expr {$core_margin + $west_width}] MY]
   for {set slice 0} {$slice < 4} {incr slice} {
-    set west_x [snap_to_track $x [expr {$macro_width - $pin_x}] $x_track up]
-    set east_x [snap_to_track [expr {$west_x + $macro_width + $channel_width}] $pin_x $x_track up]
+    set east_x [step_to_track [expr {$west_x + $macro_width + $channel_width}] R0 [expr {$slice < 3 ? "MY" : ""}]]
     foreach bank {0 1} y [list $north_y $south_y] {
       place_macro -macro_name [$macro_at($slice,$bank,0) getName] -location [list $west_x $y] -orientation MY -exact
       place_macro -macro_name [$macro_at($slice,$bank,1) getName] -location [list $east_x $y] -orientation R0 -exact
     }
-    set x [expr {$east_x + $macro_width}]
+    set west_x [expr {round(($east_x + $macro_width) * 1000) / 1000.0}]
   }
-  return [list $west_width [expr {$core_margin + $core_width - $x}] [expr {$north_y - $south_y - $macro_height}]]
+  return [list $west_width [expr {$core_margin + $core_width - $west_x}] [expr {$north_y - $south_y - $macro_height}]]
 }
 
 proc place_taps {} {

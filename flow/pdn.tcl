@@ -39,6 +39,14 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
 
+# Check the grid and the macros against the router's rules
+drt::check_drc -output_file $reports/pdn_drc.rpt
+set markers [regexp -all {violation type} [read [set drc [open $reports/pdn_drc.rpt]]]]
+close $drc
+if {$markers > 0} {
+  error "the grid has $markers rule violations, listed in $reports/pdn_drc.rpt"
+}
+
 # Bumps at 40 um for each rail in a checkerboard, each modelled as the M9
 # straps of its net under a 12 um pad
 set bump_pitch 40.0
