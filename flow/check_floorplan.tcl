@@ -77,6 +77,48 @@ foreach inst $macros {
 }
 item macros/orientation [expr {[llength $bad_orients] == 0}] \
   [expr {[llength $bad_orients] ? [join $bad_orients ", "] : "all R0 or MY"}]
+# Bank rows flush with the core edges, the banks stacked by column, and
+# each channel between the two macros of one slice and bank
+set row_misses {}
+set core_bottom [$core yMin]
+set core_top [$core yMax]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {![regexp $macro_pattern $name -> slice bank column]} {
+    lappend row_misses "$name gives no slice, bank and column"
+    continue
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend row_misses "$name is [$inst getPlacementStatus]"
+  }
+  set gap [expr {$bank == 0 ? $core_top - [$box yMax] : [$box yMin] - $core_bottom}]
+  if {$gap < 0 || $gap >= $row_height} {
+    lappend row_misses [format "%s stands %.3f um off its core edge" $name [um $gap]]
+  }
+  set wanted_orient [expr {$column == 0 ? "MY" : "R0"}]
+  if {[$inst getOrient] ne $wanted_orient} {
+    lappend row_misses "$name is [$inst getOrient] in column $column"
+  }
+  foreach other $macros {
+    if {$other eq $inst || ![regexp $macro_pattern [$other getName] -> other_slice other_bank other_column]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {$other_slice == $slice && $other_column == $column && $other_bank != $bank && [$other_box xMin] != [$box xMin]} {
+      lappend row_misses "$name stands beside, not above or below, [$other getName]"
+    }
+    if {$other_slice == $slice && $other_bank == $bank && $column == 0 && $other_column == 1 &&
+        [$other_box xMin] <= [$box xMax]} {
+      lappend row_misses "$name is not west of [$other getName]"
+    }
+  }
+}
+item macros/rows [expr {[llength $row_misses] == 0}] \
+  [expr {[llength $row_misses] ? [join [lrange $row_misses 0 4] "; "] : \
+    "bank 0 on the north edge, bank 1 on the south edge, banks stacked, each pair one slice"}]
+
 item channels/setting [expr {$channel_width >= 18.0 && $channel_width - 2 * $row_halo >= 14.0}] \
   "channel $channel_width um, row halo $row_halo um"
 
