@@ -7,3 +7,40 @@ EQ_TOOL    := eqcheck
 
 # Place and route
 PNR        := $(PNR_TOOL) -exit
+
+# Synthesis
+HOLD_FLITS ?=
+SYNTH_PARAMETERS := $(if $(HOLD_FLITS),HOLD_FLITS=$(HOLD_FLITS))
+SYNTH_NETLIST    := $(BUILD)/$(TOP)/1_synth.v
+SYNTH_LIB_DIR    := $(BUILD)/$(TOP)/lib
+SYNTH_INPUTS     := design.json $(sort $(wildcard rtl/*.sv rtl/*.svh)) $(sort $(wildcard constraints/*.sdc)) \
+                    tools/synth.tcl tools/sources.tcl /opt/signoff/sdc.tcl
+SYNTH_WORDS      := netlist=$(SYNTH_NETLIST) log=$(BUILD)/$(TOP)/1_synth.log reports=$(BUILD)/$(TOP)/synth \
+                    libs=$(SYNTH_LIB_DIR) $(if $(SYNTH_PARAMETERS),parameters=$(SYNTH_PARAMETERS))
+ASAP7_LIBS       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Unpack the slow-corner libraries
+$(SYNTH_LIB_DIR)/unpacked.txt:
+	mkdir -p $(SYNTH_LIB_DIR)
+	for vt in LVT RVT SLVT; do \
+	  for group in AO INVBUF OA SIMPLE; do \
+	    for lib in $(ASAP7_LIBS)/asap7sc7p5t_$${group}_$${vt}_SS_nldm_*.lib.gz; do \
+	      gunzip -c $$lib > $(SYNTH_LIB_DIR)/$$(basename $$lib .gz); \
+	    done; \
+	  done; \
+	  cp $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$${vt}_SS_nldm_220123.lib $(SYNTH_LIB_DIR)/; \
+	done
+	cp $(ASAP7_LIBS)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/
+	ls $(SYNTH_LIB_DIR)/*.lib > $@
+
+# The tool's version is a word of the command, so a new build reruns the step.
+synth: $(SYNTH_LIB_DIR)/unpacked.txt
+	flow/run_stage.sh synth -o $(SYNTH_NETLIST) $(addprefix -i ,$(SYNTH_INPUTS)) -l $(BUILD)/$(TOP)/synth.log -- \
+	  env SYNTH_VERSION="$$($(SYNTH_TOOL) --version)" $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_WORDS)
+	cat $(BUILD)/$(TOP)/1_synth.log
+
+# Equivalence of the latest netlist with the RTL
+eqcheck: synth
+	BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" tools/eqcheck.sh
+
+.PHONY: eqcheck
