@@ -3,9 +3,10 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_step $results/3_2_scan.odb
 
-# Buffer the scan enable too, which case analysis holds in the func mode
+# Lift the case analysis from scan_en, so that repair builds its buffer tree
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 
 detailed_placement
 improve_placement

@@ -44,7 +44,42 @@ lappend summary "WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [st
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
   > $reports/place_paths.txt
 report_checks -path_delay max -group_path_count 20 -format end > $reports/place_endpoints.txt
-report_failing_paths -format tsv -max_count 200 -file $reports/place_failing.tsv
+
+# List the worst endpoints with the split of their delay between cells and
+# wires, and the slowest stage of each
+lappend summary [format "%-8s %-8s %7s %7s %6s  %-44s %-44s %s" slack_ps group cell_ps wire_ps stages \
+  startpoint endpoint slowest_stage]
+set worst_ends [lrange [lsort -real -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} \
+  [find_timing_paths -path_delay max -group_path_count 12 -endpoint_path_count 1]] 0 11]
+foreach path_end $worst_ends {
+  set cell 0.0
+  set wire 0.0
+  set stages 0
+  set previous ""
+  set slowest {0 -}
+  foreach point [$path_end points] {
+    set pin [$point pin]
+    set arrival [sta::time_sta_ui [$point arrival]]
+    if {$previous ne ""} {
+      set step [expr {$arrival - $previous}]
+      if {[get_property $pin direction] eq "output"} {
+        set cell [expr {$cell + $step}]
+        incr stages
+        if {$step > [lindex $slowest 0]} {
+          set slowest [list $step "[get_full_name $pin] ([get_property [get_cells -of_objects $pin] ref_name])"]
+        }
+      } else {
+        set wire [expr {$wire + $step}]
+      }
+    }
+    set previous $arrival
+  }
+  set points [$path_end points]
+  lappend summary [format "%-8.1f %-8s %7.1f %7.1f %6d  %-44s %-44s %.1f ps at %s" \
+    [sta::time_sta_ui [$path_end slack]] [$path_end path_group_name] $cell $wire $stages \
+    [get_full_name [[lindex $points 0] pin]] [get_full_name [[lindex $points end] pin]] {*}$slowest]
+}
+lappend summary ""
 
 # Check the scan enable tree
 set enable [get_nets -of_objects [get_ports scan_en]]
