@@ -345,29 +345,31 @@ Any vertical cut through the macro block is crossed by 1,024 data wires,
 the remaining write bus and the output bus, plus about 40 control wires.
 They run over the macros on M6, the only horizontal signal layer above the
 macro obstruction (M1 to M4). The two macro rows are 168 um high, which is
-2,625 tracks at the 64 nm pitch. The via stacks of the M8 straps block
-about 290 of them, so about 2,330 remain and the crossing wires take 46%.
+2,625 tracks at the 64 nm pitch. The M8 straps over the macros reach M5
+through via stacks of at most 2 by 2 cuts, which block about 4 tracks
+under each of the 31 straps. About 2,500 tracks remain, and the crossing
+wires take 43% of them.
 To keep these tracks free, the grid puts no straps on M6 or M7 over the
 macros.
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails on the rows, M5 straps at 5.4 um pitch over
-the rows and over the macros, where they meet the macros' M4 supply pins,
-and the main mesh on M8 (horizontal) and M9 (vertical). The M8 straps are
-1 um wide, one VDD and one VSS in every 20 um. The M9 straps are 2 um
-wide at the same pitch. Via stacks join M5 to M8 where they cross. Signals
-use M1 to M7.
+The grid has M1 and M2 rails on the rows, M5 straps at 2.7 um pitch over
+the rows and at 2.16 um over the macros, where they meet the macros' M4
+supply pins, and the main mesh on M8 (horizontal) and M9 (vertical). The
+M8 straps are 1.6 um wide and each rail repeats every 10.8 um. The M9
+straps are 2 um wide and each rail repeats every 8 um. Via stacks join M5
+to M8 where they cross. Signals use M1 to M7.
 
-The grid is fed from bumps on the M9 straps at a pitch of 40 um for each
-rail. The sign-off is given each bump as its pad footprint on the strap
-rather than as a point. The macros draw 48 mW (3 mW each) and the cells
-about 23 mW, about 1.7 W/mm2 over the macro block. Point sources at 50 um
-give about 3.5% drop at 0.63 V. The drop scales about with the square of
-the pitch, so 40 um gives about 2.2% before the footprints spread the
-current further. This is an estimate, and the drop is judged by the
-sign-off at the slow corner (0.63 V) against 3% per rail.
+The grid is fed from bumps at a pitch of 40 um for each rail, VDD and VSS
+in a checkerboard. The sign-off is given each bump as the M9 straps of its
+net under a 12 um pad rather than as a point. The macros draw 48 mW (3 mW
+each) and the cells about 23 mW, about 1.7 W/mm2 over the macro block.
+Point sources at 50 um give about 3.5% drop at 0.63 V. The drop scales
+about with the square of the pitch, so 40 um gives about 2.2% before the
+pads spread the current further. This is an estimate, and the drop is
+judged by the sign-off at the slow corner (0.63 V) against 3% per rail.
 
 Timing budget
 -------------
