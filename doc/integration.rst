@@ -67,9 +67,10 @@ estimate from a typical-only SRAM model. Its supply pins in the LEF are
 its M9 straps, 2 um wide, with each rail repeating every 8 um. Place the
 bumps, or the chip grid's connections, on these straps at a pitch of 40 um
 or less for each rail over the whole block, VDD and VSS in a checkerboard.
-The block was checked with 12 um pads. The specification's limit of
-3% static drop per rail at 0.63 V is this block's share, measured from its
-M9 straps, and the chip's drop above M9 adds to it.
+The static drop is judged with a 12 um pad at each bump. The
+specification's limit of 3% static drop per rail at 0.63 V is this block's
+share, measured from its M9 straps, and the chip's drop above M9 adds to
+it.
 
 Logical PHY
 -----------
