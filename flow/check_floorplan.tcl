@@ -32,8 +32,8 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# Utilization at the start, from the synthesized netlist with the taps and
-# macros of this layout
+# Check the utilization at the start, from the synthesized netlist with the
+# taps and macros of this layout
 set netlist_area 0.0
 set netlist [open $::env(CHECK_NETLIST)]
 while {[gets $netlist line] >= 0} {
@@ -67,7 +67,7 @@ item utilization/start [expr {abs($start - 54.0) <= 0.5}] [format "%.2f %% of %.
   $start $core_area $netlist_area $tap_area $macro_area]
 puts [format "INFO  utilization/placed: %.2f %%" [expr {100 * ($placed_area + $tap_area + $macro_area) / $core_area}]]
 
-# Macros, their orientations and the channels in front of their pins
+# Check the macros and their orientations
 item macros/count [expr {[llength $macros] == 16}] "[llength $macros] instances of $macro_master"
 set bad_orients {}
 foreach inst $macros {
@@ -77,8 +77,8 @@ foreach inst $macros {
 }
 item macros/orientation [expr {[llength $bad_orients] == 0}] \
   [expr {[llength $bad_orients] ? [join $bad_orients ", "] : "all R0 or MY"}]
-# Bank rows flush with the core edges, the banks stacked by column, and
-# each channel between the two macros of one slice and bank
+# Check that the bank rows sit on the core edges, that the banks stack by
+# column and that each channel lies between the two macros of one slice
 set row_misses {}
 set core_bottom [$core yMin]
 set core_top [$core yMax]
@@ -126,7 +126,7 @@ proc overlap {low_a high_a low_b high_b} {
   return [expr {min($high_a, $high_b) - max($low_a, $low_b)}]
 }
 
-# The channel in front of a pin edge runs to the next macro that faces it
+# Measure the channel in front of each pin edge, up to the next macro
 set narrow {}
 set narrowest ""
 foreach inst $macros {
@@ -154,7 +154,7 @@ foreach inst $macros {
 item channels/pin_edges [expr {[llength $narrow] == 0}] \
   [expr {[llength $narrow] ? [join $narrow ", "] : [format "narrowest %.3f um, at least 18" $narrowest]}]
 
-# Between the two macro rows
+# Measure the channel between the two macro rows
 set rows_gap ""
 foreach inst $macros {
   set box [$inst getBBox]
@@ -172,7 +172,7 @@ foreach inst $macros {
 item channels/middle [expr {$rows_gap ne "" && $rows_gap >= 18.0 - 1e-6}] \
   [expr {$rows_gap eq "" ? "no macro stands above another" : [format "%.3f um, at least 18" $rows_gap]}]
 
-# Keep-outs: no row and no cell within the halo of a macro
+# Look for rows and cells within the halo of a macro
 set intruders {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -203,7 +203,7 @@ foreach inst [$block getInsts] {
 item keep_out/macros [expr {[llength $intruders] == 0}] \
   [expr {[llength $intruders] ? "[llength $intruders] intrusions, such as [lindex $intruders 0]" : "no row or cell within $row_halo um of a macro"}]
 
-# Pin sides and layers
+# Check the pin sides and layers
 proc pin_side {bterm} {
   global die
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -260,7 +260,7 @@ item pins/sides [expr {[llength $pin_misses] == 0}] \
 item pins/setting [expr {[lsort $west_east_pin_layers] eq {M4 M6} && [lsort $south_pin_layers] eq {M5 M7}}] \
   "west and east on [join $west_east_pin_layers /], south on [join $south_pin_layers /]"
 
-# Scan chains, traced from each scan_in through buffers and inverters
+# Trace the scan chains from each scan_in through buffers and inverters
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -375,7 +375,7 @@ item scan/chains [expr {[llength $chain_misses] == 0}] \
   [expr {[llength $chain_misses] ? "[llength $chain_misses] misses, such as [join [lrange $chain_misses 0 4] {; }]" : \
     "32 chains hold all $scan_flops scan flops, one clock each, at most 500, no synchronizer"}]
 
-# Routing layers: signals up to M7, the grid on M8 and M9
+# Check that signals stay on M7 and below and that the grid reaches M8 and M9
 set layer_misses {}
 lassign [split $signal_layers -] low high
 if {$low ni {M1 M2 M3} || $high ne "M7"} {

@@ -74,7 +74,7 @@ proc core_width_for {tap_area} {
   return [expr {ceil($width / $site_width - 1e-9) * $site_width}]
 }
 
-# A track of the layer above must cross every macro pin, so that access
+# Put a track of the layer above across every macro pin, so that access
 # needs no wrong-way jog. MY moves the pins to the east edge.
 set pin_box [lindex [[lindex [[$macro findMTerm clk] getMPins] 0] getGeometry] 0]
 set pin_left [um [$pin_box xMin]]
@@ -135,7 +135,7 @@ proc make_floorplan {core_width} {
   source $platform/openRoad/make_tracks.tcl
 }
 
-# Pairs stand back to back exactly, because a sliver between two macros
+# Stand the pairs back to back exactly, because a sliver between two macros
 # would break the M4 spacing of their obstructions.
 proc place_macros {core_width} {
   global macro_at macro_width macro_height channel_width west_share block_width
@@ -226,8 +226,8 @@ proc bus {name width} {
   return $bits
 }
 
-# Each pin goes onto the nearest track at the die edge, which the tool reports
-# for every pin, so that message is kept quiet.
+# Snap each pin onto the nearest track at the die edge. The tool reports that
+# move for every pin, so the message is kept quiet.
 suppress_message PPL 70
 
 proc place_pin_row {names edge layers from to} {
@@ -257,8 +257,8 @@ set phy_control [concat {phy_tx_valid phy_tx_last} [bus phy_tx_seq 10] {phy_retr
 set east_pins [concat [bus phy_tx_data 512] $phy_control [lrange [bus phy_tx_data 1024] 512 end]]
 place_pin_row $east_pins east $west_east_pin_layers [expr {$core_margin + 1}] [expr {$core_top - 1}]
 
-# Clocks and resets enter at the mouth of the channel nearest the middle,
-# scan at the east channel and AXI4-Lite in the south-east corner.
+# Bring the clocks and resets in at the mouth of the channel nearest the
+# middle, scan at the east channel and AXI4-Lite in the south-east corner
 set channel_mouths {}
 foreach slice {0 1 2 3} {
   set west_box [$macro_at($slice,1,0) getBBox]
@@ -286,7 +286,7 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
 set block_east [um [[$macro_at(3,1,1) getBBox] xMax]]
 place_pin_row $axi_pins south $south_pin_layers [expr {$block_east + $row_halo}] [expr {$die_width - $core_margin}]
 
-# Every port must have been placed by one of the rows above
+# Stop on any port that none of the rows above placed
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue

@@ -11,7 +11,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails, cell straps and the upper mesh
+# Lay the rails, the cell straps and the upper mesh
 set mesh_pitch 10.8
 set top_pitch 8.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -25,8 +25,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro straps on M5 only, so that M6 and M7 stay free for the buses over
-# the macros. Small via stacks keep most M6 tracks under the M8 straps open.
+# Strap the macros on M5 only, so that M6 and M7 stay free for the buses over
+# them. Small via stacks keep most M6 tracks under the M8 straps open.
 define_pdn_grid -name macro -macro -cells $macro_master -halo [list $row_halo $row_halo $row_halo $row_halo] \
   -voltage_domains CORE
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6
@@ -47,8 +47,8 @@ if {$markers > 0} {
   error "the grid has $markers rule violations, listed in $reports/pdn_drc.rpt"
 }
 
-# Bumps at 40 um for each rail in a checkerboard, each modelled as the M9
-# straps of its net under a 12 um pad
+# Place bumps at 40 um for each rail in a checkerboard, each modelled as the
+# M9 straps of its net under a 12 um pad
 set bump_pitch 40.0
 set pad_size 12.0
 set point_step 2.0
@@ -128,7 +128,7 @@ foreach net {VDD VSS} {
 }
 close $toml
 
-# The same points as voltage sources for the flow's own drop estimate
+# Write the same points as voltage sources for the flow's own drop estimate
 foreach net {VDD VSS} volts {0.63 0.0} {
   set vsrc [open $results/bumps_$net.vsrc w]
   foreach point $sources($net) {

@@ -85,7 +85,7 @@ lappend summary ""
 set enable [get_nets -of_objects [get_ports scan_en]]
 lappend summary "scan_en drives [llength [get_pins -of_objects $enable -filter {direction == input}]] pins directly"
 
-# Utilization and scan chains
+# Measure the utilization and the scan chains
 set area 0.0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]

@@ -20,8 +20,8 @@ foreach inst [$block getInsts] {
   dict lappend domains $port [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}] $inst]
 }
 
-# Order along strips of 5.4 um, north in even strips and south in odd ones,
-# so that neighbours in a chain sit close together
+# Order the flops along strips of 5.4 um, north in even strips and south in
+# odd ones, so that neighbours in a chain sit close together
 set strip_width 5.4
 proc serpentine {flops} {
   set strips [dict create]
@@ -113,7 +113,7 @@ foreach chain $chains {
     }
   }
 
-  # The last flop takes over scan_out from the tie that held it low
+  # Hand scan_out from the tie that held it low to the last flop
   set out [$block findBTerm "scan_out\[$index\]"]
   set held [$out getNet]
   if {$held ne "NULL"} {
