@@ -353,10 +353,17 @@ for {set chain 0} {$chain < $scan_chains_core + $scan_chains_axi} {incr chain} {
   puts [format "INFO  scan/chain %2d: %s, %d flops, last %s" $chain $wanted_clock $length $last]
 }
 set scan_flops 0
+set plain {}
 foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
   if {[is_scan_flop $inst]} {
     incr scan_flops
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master_name] && ![string match $scan_skip_pattern [$inst getName]]} {
+    lappend plain [$inst getName]
   }
+}
+if {[llength $plain] > 0} {
+  lappend chain_misses "[llength $plain] flops outside the synchronizers have no scan twin, such as [lindex $plain 0]"
 }
 foreach clock {core_clk axi_clk} {
   if {[dict exists $lengths $clock]} {
