@@ -173,14 +173,9 @@ Registers). The points below say how the scheduler meets them.
 Clocks and modes
 ----------------
 
-============  ========  ========================================================
-Clock         Period    Source
-============  ========  ========================================================
-``core_clk``  943 ps    port ``core_clk``
-``axi_clk``   1,886 ps  port ``axi_clk``, ``core_clk`` divided by two outside the
-                        block, rising edges aligned
-shift         10 ns     tester clock on both ports
-============  ========  ========================================================
+``core_clk`` has a period of 943 ps. ``axi_clk`` (1,886 ps) is ``core_clk``
+divided by two outside the block, with rising edges aligned. In scan shift
+the tester drives both ports at 10 ns.
 
 Both functional clocks are created on their ports with a common origin, so
 every path between them is timed as synchronous, single-cycle at the
@@ -228,18 +223,9 @@ The minimum length covers one cycle of sampling uncertainty at the pin
 and what the reset must clear. Synchronous reset clears every pipeline
 stage at one edge, and the reset opens the clock gates in the same cycle.
 No handshake waits across the domains, because the AXI side answers an
-access from the core state that it samples and does not wait for the
-core side. Each reset therefore needs 2 cycles of its own clock.
-
-===============  ========  ===================
-Reset            Needs     Minimum
-===============  ========  ===================
-``core_rst_n``   2 cycles  8 ``core_clk`` cycles
-``axi_rst_n``    2 cycles  8 ``axi_clk`` cycles
-===============  ========  ===================
-
-The minimum leaves 6 cycles of margin for the reset source. The ports stay
-closed for one cycle longer than the synchronized pulse.
+access from the core state that it samples. Each reset therefore needs 2
+cycles of its own clock, and the minimum of 8 ``core_clk`` or 8
+``axi_clk`` cycles leaves 6 cycles of margin for the reset source.
 
 Clock gating and NOP handling
 -----------------------------
@@ -490,4 +476,3 @@ Known weaknesses
   the replay timers expire and the link retrains.
 - In B0 a genuine second selective NAK for a flit whose replay was lost
   matches the record and is dropped. The replay timer recovers it.
-- A core reset can cut a flit on the PHY port between its beats.
