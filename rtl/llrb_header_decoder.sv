@@ -7,6 +7,7 @@ module llrb_header_decoder (
   input  logic       phy_rx_valid,
   input  logic [1:0] phy_rx_type,
   input  logic [9:0] phy_rx_seq,
+  input  logic       compare_stage,
   input  logic [9:0] ack_seq,
   input  logic [9:0] sent_last,
   output logic [9:0] header_seq,
@@ -28,7 +29,12 @@ module llrb_header_decoder (
   logic       valid_q;
   logic [1:0] type_q;
   logic [9:0] seq_q;
+  logic       waiting_q;
+  logic [1:0] waiting_type_q;
+  logic [9:0] waiting_seq_q;
 
+  logic       header_valid;
+  logic [1:0] header_type;
   logic [9:0] after_ack;
   logic [9:0] after_sent;
   logic       held_sent;
@@ -54,19 +60,40 @@ module llrb_header_decoder (
     seq_q   <= phy_rx_seq;
   end
 
+  // Keep a header that arrives in an update cycle for the next compare
+  // stage. Headers come at most every second cycle, so one is enough.
+  always_ff @(posedge clk) begin
+    if (logic_reset | compare_stage) begin
+      waiting_q <= 1'b0;
+    end else if (valid_q) begin
+      waiting_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~compare_stage & valid_q) begin
+      waiting_type_q <= type_q;
+      waiting_seq_q  <= seq_q;
+    end
+  end
+
+  assign header_valid = compare_stage & (valid_q | waiting_q);
+  assign header_type  = valid_q ? type_q : waiting_type_q;
+  assign header_seq   = valid_q ? seq_q : waiting_seq_q;
+
   // Check the window in serial-number order. A flit is held and sent when
   // it comes after ack and not after the last sent flit, so both distances
   // need only their sign bit and a zero test.
-  assign after_ack  = seq_q - ack_seq;
-  assign after_sent = seq_q - sent_last;
+  assign after_ack  = header_seq - ack_seq;
+  assign after_sent = header_seq - sent_last;
   assign at_ack     = after_ack == 10'd0;
   assign held_sent  = ~at_ack & ~after_ack[9] & (after_sent == 10'd0 | after_sent[9]);
 
-  assign is_ack       = valid_q & type_q == TYPE_ACK;
-  assign is_nak       = valid_q & type_q == TYPE_NAK;
-  assign is_selective = valid_q & type_q == TYPE_SELECTIVE;
+  assign is_ack       = header_valid & header_type == TYPE_ACK;
+  assign is_nak       = header_valid & header_type == TYPE_NAK;
+  assign is_selective = header_valid & header_type == TYPE_SELECTIVE;
 
-  // Classify the header for the scheduler
+  // Classify the header for the update stage, which sees it for one cycle
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       nak_q             <= 1'b0;
@@ -81,8 +108,7 @@ module llrb_header_decoder (
       nak_q             <= is_nak & (held_sent | at_ack);
       free_q            <= (is_ack | is_nak) & held_sent;
       push_q            <= is_selective & held_sent;
-      stale_q           <= (is_ack & ~held_sent & ~at_ack)
-                         | (is_nak & ~held_sent & ~at_ack)
+      stale_q           <= ((is_ack | is_nak) & ~held_sent & ~at_ack)
                          | (is_selective & ~held_sent);
       drop_q            <= is_selective & ~held_sent;
       ack_event_q       <= is_ack;
@@ -92,10 +118,9 @@ module llrb_header_decoder (
   end
 
   always_ff @(posedge clk) begin
-    decoded_seq_q <= seq_q;
+    decoded_seq_q <= header_seq;
   end
 
-  assign header_seq      = seq_q;
   assign decoded_nak     = nak_q;
   assign decoded_free    = free_q;
   assign decoded_push    = push_q;
