@@ -39,6 +39,7 @@ module llrb_hold_queue #(
   logic [FLIT_BITS-1:0] head_q;
   logic [3:0]           count_q;
   logic [1:0]           avail_q;
+  logic                 pop_waiting_q;
 
   logic                 pop;
   logic                 pop_first;
@@ -65,6 +66,7 @@ module llrb_hold_queue #(
       head_q      <= '0;
       count_q     <= 4'd0;
       avail_q     <= 2'd0;
+      pop_waiting_q <= 1'b0;
     end else begin
       if (push_valid) begin
         write_ptr_q <= write_ptr_q == BEAT_BITS'(BEATS - 1) ? '0 : write_ptr_q + 1'b1;
@@ -77,6 +79,7 @@ module llrb_hold_queue #(
       end
       count_q <= count_q + {3'b000, push_valid} - {3'b000, pop};
       avail_q <= avail_q + {1'b0, push_valid & push_last} - {1'b0, pop_first};
+      pop_waiting_q <= pop_first;
     end
   end
 
@@ -144,7 +147,9 @@ module llrb_hold_queue #(
   assign head_ready = avail_q != 2'd0 | (push_valid & push_last);
   assign head_nop   = nop_q[head_q];
 
-  // Free entries, counting pops already decided for this cycle and the next
-  assign room = 4'(BEATS) - count_q + {3'b000, pop} + {3'b000, pop_first};
+  // Count free entries from registers only. Beat 0 pops in the cycle of
+  // its slot decision and is left out, and the beat 1 that follows it is
+  // counted as it pops.
+  assign room = 4'(BEATS) - count_q + {3'b000, pop_waiting_q};
 
 endmodule
