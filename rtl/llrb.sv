@@ -79,6 +79,7 @@ module llrb #(
   logic [9:0]   beat_seq;
 
   // Receive headers
+  logic         compare_stage;
   logic [9:0]   header_seq;
   logic         decoded_nak;
   logic         decoded_free;
@@ -266,6 +267,7 @@ module llrb #(
     .phy_rx_valid   (phy_rx_valid),
     .phy_rx_type    (phy_rx_type),
     .phy_rx_seq     (phy_rx_seq),
+    .compare_stage  (compare_stage),
     .ack_seq        (ack_seq),
     .sent_last      (sent_last),
     .header_seq     (header_seq),
@@ -291,12 +293,15 @@ module llrb #(
     .decoded_stale        (decoded_stale),
     .decoded_drop         (decoded_drop),
     .decoded_seq          (decoded_seq),
+    .header_ack           (event_ack),
+    .header_nak           (event_nak),
     .almost_full          (almost_full),
     .flit_sent            (flit_sent),
     .head_ready           (head_ready),
     .head_nop             (head_nop),
     .replay_timeout       (replay_timeout),
     .retrain_threshold    (retrain_threshold),
+    .compare_stage        (compare_stage),
     .beat_valid           (beat_valid),
     .beat_last            (beat_last),
     .beat_replay          (beat_replay),

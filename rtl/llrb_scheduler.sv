@@ -1,0 +1,397 @@
+// Retry scheduler
+
+module llrb_scheduler (
+  input  logic        clk,
+  input  logic        port_reset,
+  input  logic        logic_reset,
+  input  logic [9:0]  header_seq,
+  input  logic        decoded_nak,
+  input  logic        decoded_free,
+  input  logic        decoded_push,
+  input  logic        decoded_stale,
+  input  logic        decoded_drop,
+  input  logic [9:0]  decoded_seq,
+  input  logic        header_ack,
+  input  logic        header_nak,
+  input  logic        almost_full,
+  input  logic        flit_sent,
+  input  logic        head_ready,
+  input  logic        head_nop,
+  input  logic [15:0] replay_timeout,
+  input  logic [3:0]  retrain_threshold,
+  output logic        compare_stage,
+  output logic        beat_valid,
+  output logic        beat_last,
+  output logic        beat_replay,
+  output logic        beat_nop,
+  output logic [9:0]  beat_seq,
+  output logic [9:0]  ack_seq,
+  output logic [9:0]  sent_last,
+  output logic        phy_retrain,
+  output logic [4:0]  queue_depth,
+  output logic        replay_active,
+  output logic [9:0]  last_selective_seq,
+  output logic        last_selective_valid,
+  output logic        event_timeout,
+  output logic        event_retrain_rise,
+  output logic        event_queue_overflow,
+  output logic        event_stale,
+  output logic        event_dropped
+);
+
+  localparam int QUEUE = 16;
+
+  // Slot phase: compare stage, then update stage
+  logic        update_q;
+
+  // Pointers
+  logic [9:0]  ack_q;
+  logic [9:0]  sent_last_q;
+  logic [9:0]  sent_next_q;
+  logic [9:0]  launch_q;
+
+  // Go-back-N pass, from rp_q up to end_q, the first flit unsent at its start
+  logic        pass_q;
+  logic [9:0]  rp_q;
+  logic [9:0]  end_q;
+
+  // Selective queue, sorted in serial-number order, head at entry 0
+  logic [9:0]  entry_seq_q [QUEUE];
+  logic [QUEUE-1:0] entry_valid_q;
+  logic [4:0]  depth_q;
+
+  // Compare-stage results for the update stage
+  logic [QUEUE-1:0] position_q;
+  logic [9:0]  seq_next_q;
+  logic        skip_q;
+  logic        end_at_ack_q;
+  logic        kill_head_q;
+  logic        head_stale_q;
+  logic        kill_record_q;
+  logic [9:0]  ack_next_q;
+
+  // Timer and retrain count
+  logic [15:0] timer_q;
+  logic        timer_full_q;
+  logic [3:0]  retrain_count_q;
+  logic        retrain_q;
+  logic        retrain_seen_q;
+
+  // Record of the last queued request
+  logic [9:0]  record_seq_q;
+  logic        record_valid_q;
+
+  // Beat 1 of the flit chosen in the last update stage
+  logic        held_valid_q;
+  logic        held_replay_q;
+  logic        held_nop_q;
+  logic [9:0]  held_seq_q;
+
+  // Events
+  logic        timeout_q;
+  logic        overflow_q;
+  logic        stale_q;
+  logic        dropped_q;
+  logic        drop_waiting_q;
+
+  // Serial-number order: a precedes b when b - a is 1 to 511
+  function automatic logic precedes(input logic [9:0] a, input logic [9:0] b);
+    logic [9:0] distance;
+    distance = b - a;
+    return distance != 10'd0 & ~distance[9];
+  endfunction
+
+  logic        update;
+  logic [QUEUE-1:0] after;
+  logic [9:0]  seq_next;
+
+  logic        push;
+  logic        overflow;
+  logic        expire;
+  logic        pass_start;
+  logic [9:0]  start_rp;
+  logic        start_live;
+  logic        pass_end;
+  logic        skip;
+  logic        live;
+  logic [9:0]  rp_use;
+  logic        blocked;
+  logic        insert_head;
+  logic        head_valid;
+  logic [9:0]  head_seq;
+  logic        head_stale;
+  logic        replay_go;
+  logic        queue_go;
+  logic        queue_replay;
+  logic        head_drop;
+  logic        new_go;
+  logic        choice_valid;
+  logic        choice_replay;
+  logic        choice_nop;
+  logic [9:0]  choice_seq;
+  logic [9:0]  inserted_seq [QUEUE];
+  logic [QUEUE-1:0] inserted_valid;
+  logic        dropped;
+  logic        progress;
+
+  assign update = update_q;
+
+  // Alternate compare and update stages
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      update_q <= 1'b0;
+    end else begin
+      update_q <= ~update_q;
+    end
+  end
+
+  // Compare the header with the queue and the pointers. Nothing that these
+  // results depend on changes before the update stage, because the loop
+  // changes its state only at the end of an update stage.
+  assign seq_next = header_seq + 10'd1;
+
+  for (genvar i = 0; i < QUEUE; i++) begin : g_after
+    assign after[i] = ~entry_valid_q[i] | precedes(header_seq, entry_seq_q[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (~update) begin
+      position_q    <= after;
+      seq_next_q    <= seq_next;
+      skip_q        <= ~precedes(header_seq, rp_q);
+      end_at_ack_q  <= ~precedes(seq_next, end_q);
+      kill_head_q   <= ~precedes(header_seq, entry_seq_q[0]);
+      head_stale_q  <= ~precedes(ack_q, entry_seq_q[0]);
+      kill_record_q <= ~precedes(header_seq, record_seq_q);
+      ack_next_q    <= ack_q + 10'd1;
+    end
+  end
+
+  // Start a pass on a NAK, or on an expiry in a slot with no acknowledge
+  // or NAK, since either restarts the timer
+  assign push       = decoded_push & depth_q != 5'd16;
+  assign overflow   = decoded_push & depth_q == 5'd16;
+  assign expire     = update & timer_full_q & ~pass_q & sent_last_q != ack_q & ~header_ack & ~header_nak;
+  assign pass_start = decoded_nak | expire;
+  assign start_rp   = decoded_nak ? seq_next_q : ack_next_q;
+  assign start_live = start_rp != sent_next_q;
+
+  // End the pass once ack reaches its last flit, else move the pointer
+  // past flits that the acknowledge frees
+  assign pass_end = decoded_free & end_at_ack_q;
+  assign skip     = decoded_free & skip_q;
+  assign live     = pass_start ? start_live : pass_q & ~pass_end;
+  assign rp_use   = pass_start ? start_rp : (skip ? seq_next_q : rp_q);
+  assign blocked  = pass_start | pass_q;
+
+  // Take the new request as the head when it sorts first
+  assign insert_head = push & position_q[0];
+  assign head_valid  = insert_head | entry_valid_q[0];
+  assign head_seq    = insert_head ? decoded_seq : entry_seq_q[0];
+  assign head_stale  = decoded_free ? kill_head_q : ~insert_head & head_stale_q;
+
+  // Choose the flit of the slot: the pass, else the queue head, else the
+  // oldest new flit
+  assign replay_go    = update & ~almost_full & live;
+  assign queue_go     = update & ~almost_full & ~blocked & head_valid;
+  assign queue_replay = queue_go & ~head_stale;
+  assign head_drop    = queue_go & head_stale;
+  assign new_go       = update & ~almost_full & ~blocked & ~head_valid & head_ready;
+
+  assign choice_valid  = replay_go | queue_replay | new_go;
+  assign choice_replay = replay_go | queue_go;
+  assign choice_nop    = new_go & head_nop;
+  assign choice_seq    = replay_go ? rp_use : (queue_go ? head_seq : launch_q);
+
+  // Drive beat 0 from the update stage and beat 1 from its register
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      held_valid_q <= 1'b0;
+    end else begin
+      held_valid_q <= choice_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      held_replay_q <= choice_replay;
+      held_nop_q    <= choice_nop;
+      held_seq_q    <= choice_seq;
+    end
+  end
+
+  assign beat_valid  = update ? choice_valid : held_valid_q;
+  assign beat_last   = ~update;
+  assign beat_replay = update ? choice_replay : held_replay_q;
+  assign beat_nop    = update ? choice_nop : held_nop_q;
+  assign beat_seq    = update ? choice_seq : held_seq_q;
+
+  // Pointers and pass state
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      ack_q       <= 10'd1023;
+      sent_last_q <= 10'd1023;
+      sent_next_q <= 10'd0;
+      launch_q    <= 10'd0;
+      pass_q      <= 1'b0;
+      rp_q        <= 10'd0;
+      end_q       <= 10'd0;
+    end else begin
+      if (flit_sent) begin
+        sent_last_q <= sent_next_q;
+        sent_next_q <= sent_next_q + 10'd1;
+      end
+      if (update) begin
+        if (decoded_free) begin
+          ack_q <= decoded_seq;
+        end
+        if (new_go & ~head_nop) begin
+          launch_q <= launch_q + 10'd1;
+        end
+        if (pass_start) begin
+          end_q <= sent_next_q;
+        end
+        if (blocked) begin
+          rp_q <= replay_go ? rp_use + 10'd1 : rp_use;
+        end
+        pass_q <= live;
+      end else if (rp_q == end_q) begin
+        pass_q <= 1'b0;
+      end
+    end
+  end
+
+  // Insert a request in its place, then remove the head if the slot took it
+  for (genvar i = 0; i < QUEUE; i++) begin : g_insert
+    if (i == 0) begin : g_first
+      assign inserted_seq[i]   = push & position_q[i] ? decoded_seq : entry_seq_q[i];
+      assign inserted_valid[i] = push & position_q[i] | entry_valid_q[i];
+    end else begin : g_rest
+      assign inserted_seq[i]   = ~(push & position_q[i]) ? entry_seq_q[i]
+                               : position_q[i-1] ? entry_seq_q[i-1] : decoded_seq;
+      assign inserted_valid[i] = ~(push & position_q[i]) ? entry_valid_q[i]
+                               : position_q[i-1] ? entry_valid_q[i-1] : 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      entry_valid_q <= '0;
+      depth_q       <= 5'd0;
+    end else if (update) begin
+      if (pass_start) begin
+        entry_valid_q <= '0;
+        depth_q       <= 5'd0;
+      end else begin
+        entry_valid_q <= queue_go ? {1'b0, inserted_valid[QUEUE-1:1]} : inserted_valid;
+        depth_q       <= depth_q + {4'd0, push} - {4'd0, queue_go};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      for (int i = 0; i < QUEUE; i++) begin
+        if (queue_go & i < QUEUE - 1) begin
+          entry_seq_q[i] <= inserted_seq[i+1];
+        end else begin
+          entry_seq_q[i] <= inserted_seq[i];
+        end
+      end
+    end
+  end
+
+  // Record the last queued request until its flit is freed
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      record_valid_q <= 1'b0;
+    end else if (update) begin
+      if (push) begin
+        record_valid_q <= 1'b1;
+      end else if (decoded_free & kill_record_q) begin
+        record_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update & push) begin
+      record_seq_q <= decoded_seq;
+    end
+  end
+
+  // Run the replay timer while a sent flit is unacknowledged and no pass
+  // is in progress. It stops at the limit until the update stage acts.
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      timer_q      <= 16'd0;
+      timer_full_q <= 1'b0;
+    end else begin
+      if (update & (decoded_free | pass_start)) begin
+        timer_q <= 16'd0;
+      end else if (~pass_q & sent_last_q != ack_q & ~timer_full_q) begin
+        timer_q <= timer_q + 16'd1;
+      end
+      timer_full_q <= timer_q >= replay_timeout & ~(update & (decoded_free | pass_start));
+    end
+  end
+
+  // Count passes without progress. A NAK that frees flits and starts a
+  // pass leaves the count at 1, and a NAK with nothing to replay starts no
+  // pass and adds nothing.
+  assign progress = update & decoded_free;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      retrain_count_q <= 4'd0;
+    end else if (update & pass_start & start_live) begin
+      if (progress) begin
+        retrain_count_q <= 4'd1;
+      end else if (retrain_count_q != 4'd15) begin
+        retrain_count_q <= retrain_count_q + 4'd1;
+      end
+    end else if (progress) begin
+      retrain_count_q <= 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retrain_q      <= ~port_reset & retrain_count_q > retrain_threshold;
+    retrain_seen_q <= retrain_q;
+  end
+
+  // Events. A drop at the head that meets a dropped header waits a cycle,
+  // so the counter sees both.
+  assign dropped = decoded_drop | overflow;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      timeout_q      <= 1'b0;
+      overflow_q     <= 1'b0;
+      stale_q        <= 1'b0;
+      dropped_q      <= 1'b0;
+      drop_waiting_q <= 1'b0;
+    end else begin
+      timeout_q      <= expire;
+      overflow_q     <= overflow;
+      stale_q        <= decoded_stale | head_drop;
+      dropped_q      <= dropped | head_drop | drop_waiting_q;
+      drop_waiting_q <= dropped & head_drop;
+    end
+  end
+
+  assign compare_stage        = ~update;
+  assign ack_seq              = ack_q;
+  assign sent_last            = sent_last_q;
+  assign phy_retrain          = retrain_q;
+  assign queue_depth          = depth_q;
+  assign replay_active        = pass_q | entry_valid_q[0];
+  assign last_selective_seq   = record_seq_q;
+  assign last_selective_valid = record_valid_q;
+  assign event_timeout        = timeout_q;
+  assign event_retrain_rise   = retrain_q & ~retrain_seen_q;
+  assign event_queue_overflow = overflow_q;
+  assign event_stale          = stale_q;
+  assign event_dropped        = dropped_q;
+
+endmodule
