@@ -171,7 +171,7 @@ module llrb_scheduler (
   // or NAK, since either restarts the timer
   assign push       = decoded_push & depth_q != 5'd16;
   assign overflow   = decoded_push & depth_q == 5'd16;
-  assign expire     = update & timer_full_q & ~pass_q & sent_last_q != ack_q & ~header_ack & ~header_nak;
+  assign expire     = timer_full_q & ~pass_q & sent_last_q != ack_q & ~header_ack & ~header_nak;
   assign pass_start = decoded_nak | expire;
   assign start_rp   = decoded_nak ? seq_next_q : ack_next_q;
   assign start_live = start_rp != sent_next_q;
@@ -192,11 +192,13 @@ module llrb_scheduler (
 
   // Choose the flit of the slot: the pass, else the queue head, else the
   // oldest new flit
-  assign replay_go    = update & ~almost_full & live;
-  assign queue_go     = update & ~almost_full & ~blocked & head_valid;
+  // The choice is used only in update stages, which enable every register
+  // that it loads, so the phase stays out of its logic.
+  assign replay_go    = ~almost_full & live;
+  assign queue_go     = ~almost_full & ~blocked & head_valid;
   assign queue_replay = queue_go & ~head_stale;
   assign head_drop    = queue_go & head_stale;
-  assign new_go       = update & ~almost_full & ~blocked & ~head_valid & head_ready;
+  assign new_go       = ~almost_full & ~blocked & ~head_valid & head_ready;
 
   assign choice_valid  = replay_go | queue_replay | new_go;
   assign choice_replay = replay_go | queue_go;
@@ -208,7 +210,7 @@ module llrb_scheduler (
     if (logic_reset) begin
       held_valid_q <= 1'b0;
     end else begin
-      held_valid_q <= choice_valid;
+      held_valid_q <= update & choice_valid;
     end
   end
 
@@ -372,11 +374,11 @@ module llrb_scheduler (
       dropped_q      <= 1'b0;
       drop_waiting_q <= 1'b0;
     end else begin
-      timeout_q      <= expire;
+      timeout_q      <= update & expire;
       overflow_q     <= overflow;
-      stale_q        <= decoded_stale | head_drop;
-      dropped_q      <= dropped | head_drop | drop_waiting_q;
-      drop_waiting_q <= dropped & head_drop;
+      stale_q        <= decoded_stale | (update & head_drop);
+      dropped_q      <= dropped | (update & head_drop) | drop_waiting_q;
+      drop_waiting_q <= dropped & update & head_drop;
     end
   end
 
