@@ -42,7 +42,6 @@ module llrb_merger (
   logic          replay_q;
   logic [9:0]    seq_q;
   logic [15:0]   header_q;
-  logic [1023:16] payload_q;
   logic          sent_q;
   logic          replayed_q;
   logic          parity_error_q;
@@ -110,6 +109,7 @@ module llrb_merger (
   for (genvar group = 0; group < PAYLOAD_GROUPS; group++) begin : g_payload
     logic        payload_clk;
     logic [62:0] bits_q;
+    logic        mask_q;
 
     llrb_clock_gate u_gate (
       .clk       (clk),
@@ -122,7 +122,15 @@ module llrb_merger (
       bits_q <= slice_data[16 + group*63 +: 63];
     end
 
-    assign payload_q[16 + group*63 +: 63] = bits_q;
+    // Copy the data flag for each group to keep its fanout short
+    always_ff @(posedge clk) begin
+      mask_q <= out_data;
+    end
+
+    // The payload register is not clocked on NOP beats, so this AND zeroes
+    // the pins from the always-clocked flag. It is the one gate between a
+    // flop and an output pin.
+    assign phy_tx_data[16 + group*63 +: 63] = bits_q & {63{mask_q}};
   end
 
   // Count flits on the port and parity errors in replays
@@ -138,10 +146,6 @@ module llrb_merger (
     end
   end
 
-  // The payload register is not clocked on NOP beats, so the AND after it
-  // zeroes the port from the always-clocked data flag. This is the one gate
-  // between a flop and an output pin.
-  assign phy_tx_data[1023:16] = payload_q & {1008{data_q}};
   assign phy_tx_data[15:0]    = header_q;
   assign phy_tx_valid         = valid_q;
   assign phy_tx_last          = last_q;
