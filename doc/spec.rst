@@ -28,15 +28,11 @@ Sustained throughput is one flit every two cycles, 1.085 Tb/s against the
 port's 1.024 Tb/s. The PHY therefore fills its transmit FIFO at full load
 and holds the block off with ``phy_tx_almost_full`` about one cycle in 17.
 
-Receive headers enter on the east side and reach the scheduler, which
-frees acknowledged flits and schedules replays. The merger sends a replay
-ahead of new flits, which wait in the holding queue meanwhile.
-
 Units
 -----
 
-Each module is in a file of its own. The SRAMs, clock gates and reset
-synchronizers are instantiated only through their wrappers.
+The SRAMs, clock gates and reset synchronizers are used only through their
+wrappers.
 
 =========================  ==========================================================  ===========
 Module                     Function                                                    Region
@@ -152,8 +148,9 @@ Registers). The points below say how the scheduler meets them.
 - The scheduler keeps ``ack``, ``next`` and ``sent``. Held flits are
   ``ack+1`` to ``next-1``, and of these ``ack+1`` to ``sent-1`` have been
   sent. All three compare in serial-number order.
-- A go-back-N pass, from a NAK or the timer, reads every sent flit after
-  the named one in ascending order and flushes the selective queue.
+- A go-back-N pass, from a NAK or the timer, reads the sent flits after
+  the named one in ascending order and flushes the selective queue. It
+  skips flits that an acknowledge frees meanwhile (see Protocol models).
 - The selective queue holds 16 requests in the serial-number order of
   their sequence numbers. The order does not depend on ``ack``, because
   the held flits always lie within 256 numbers of one another. The
@@ -169,6 +166,35 @@ Registers). The points below say how the scheduler meets them.
   sequence space wraps.
 - Thresholds and the timer limit are core-domain registers. AXI writes
   load them and only the core reset clears them.
+
+Protocol models
+---------------
+
+The retry rules and the slot pipeline are model-checked in Murphi at 12
+sequence numbers, a window of 3 flits and a queue of 2 requests.
+``doc/protocol_models.rst`` describes the two models, what they leave out
+and how ``make model`` runs them. Both pass, and their findings are
+decisions of this plan.
+
+- When ``ack`` passes the pointer of a go-back-N pass, the pointer moves
+  to ``ack+1``. The pass ends at once when ``ack`` reaches the flit before
+  its end. A flit whose read was already chosen is sent whole.
+- ``arb_ready`` is low whenever the holding queue has no room, also when
+  ``phy_tx_almost_full`` and not a replay has filled it.
+- The timer holds from the start of a pass until its last flit is chosen.
+  An acknowledge or NAK that restarts the timer wins over an expiry in the
+  same update stage, so a NAK and an expiry in one slot give one pass,
+  which ``TIMEOUTS`` does not count.
+- A NAK during a pass starts a new pass after the flit already chosen. A
+  NAK with nothing to replay starts no pass and adds nothing to the count
+  of replays without progress. A NAK that frees flits and starts a pass
+  leaves that count at 1.
+- A stale head is dropped and costs its slot.
+- A host that receives in order sends no stale header, so the stale count
+  and ``STATUS`` bit 3 are reached only by headers that the testbench makes
+  stale on purpose.
+
+Each counterexample is a directed test, listed in the models document.
 
 Clocks and modes
 ----------------
@@ -208,11 +234,8 @@ released. Flops
 that need a reset take it synchronously, because the ASAP7 scan flops have
 no asynchronous reset. In ``scan_mode`` both outputs follow the pin.
 
-A core reset alone empties the buffer and the queue and makes AXI
-accesses answer SLVERR. An AXI reset alone closes the AXI channels and
-leaves traffic and registers as they are. A write whose address and data
-were both taken before the AXI ports close is still performed, and its
-response is lost with the reset.
+A write whose address and data were both taken before an AXI reset closes
+the ports is still performed, and its response is lost with the reset.
 
 After a core reset the ingress discards the first beat that it takes only
 if that beat has ``arb_last`` high, because it is then the beat 1 of a
@@ -288,9 +311,7 @@ Neighbouring pairs stand back to back with no rows between them. Macro
 ``k`` of bank 0 sits directly above macro ``k`` of bank 1, so each channel
 runs the full height and serves four macros. Only R0 and MY are used,
 because the macro pins are on M4 and a rotated macro would need wrong-way
-access. A horizontal channel between the rows carries the scheduler. The
-west and east regions hold the units that the table under Units places
-there, and ``llrb_csr`` sits in the south-east corner.
+access. A horizontal channel between the rows carries the scheduler.
 
 The write bus flows east from the west region and thins as each channel
 takes its 256 bits. The merged output bus grows by 256 bits at each
