@@ -26,6 +26,10 @@ libs=$(realpath "$build/lib")
 # Write the reference without the scan outputs
 gatesyn tools/reference.tcl reference="$work/in/ref.v" libs="$libs" ${parameters:+parameters="$parameters"} ${SOURCES:+sources="$SOURCES"}
 
+# Show what the reference leaves open
+# Findings of x, undriven nets or full and parallel cases would need golden_x: dont_care in the job.
+grep -Ev '^(wire|memory|module|file|box) ' "$work/in/ref.v.found" || true
+
 # Copy the netlist without the scan outputs
 python3 tools/remove_ports.py --top llrb --port scan_out "$netlist" "$work/in/net.v"
 

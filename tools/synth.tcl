@@ -69,6 +69,10 @@ read_rtl {*}$words {*}$sources
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc
 
+# Leave room for the layout
+# Synthesis keeps no margin of its own, so its late derate stands 5% above the one that the layout is timed with.
+set_timing_derate -late 1.10 -cell_delay -net_delay
+
 # Keep the instantiated clock gates
 # An always-enabled gate would otherwise be taken for a wire.
 set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
@@ -77,7 +81,7 @@ if {[llength $gates]} { set_dont_touch $gates }
 
 # Synthesize
 file mkdir $reports
-synthesize -stages $reports/stages
+synthesize -effort high -stages $reports/stages
 
 # Write the netlist and reports
 file mkdir [file dirname $netlist]
