@@ -50,10 +50,11 @@ module llrb_scheduler (
   logic [9:0]  sent_next_q;
   logic [9:0]  launch_q;
 
-  // Go-back-N pass, from rp_q up to end_q, the first flit unsent at its start
+  // Go-back-N pass, from the pointer up to the limit, the first flit unsent
+  // when the pass started
   logic        pass_q;
-  logic [9:0]  rp_q;
-  logic [9:0]  end_q;
+  logic [9:0]  pointer_q;
+  logic [9:0]  limit_q;
 
   // Selective queue, sorted in serial-number order, head at entry 0
   logic [9:0]  entry_seq_q [QUEUE];
@@ -62,12 +63,12 @@ module llrb_scheduler (
 
   // Compare-stage results for the update stage
   logic [QUEUE-1:0] position_q;
-  logic [9:0]  seq_next_q;
-  logic        skip_q;
-  logic        end_at_ack_q;
-  logic        kill_head_q;
+  logic [9:0]  header_next_q;
+  logic        frees_pointer_q;
+  logic        ends_pass_q;
+  logic        frees_head_q;
   logic        head_stale_q;
-  logic        kill_record_q;
+  logic        frees_record_q;
   logic [9:0]  ack_next_q;
 
   // Timer and retrain count
@@ -103,18 +104,18 @@ module llrb_scheduler (
 
   logic        update;
   logic [QUEUE-1:0] after;
-  logic [9:0]  seq_next;
+  logic [9:0]  header_next;
 
   logic        push;
   logic        overflow;
   logic        expire;
   logic        pass_start;
-  logic [9:0]  start_rp;
+  logic [9:0]  start_pointer;
   logic        start_live;
   logic        pass_end;
   logic        skip;
   logic        live;
-  logic [9:0]  rp_use;
+  logic [9:0]  pointer;
   logic        blocked;
   logic        insert_head;
   logic        head_valid;
@@ -148,7 +149,7 @@ module llrb_scheduler (
   // Compare the header with the queue and the pointers. Nothing that these
   // results depend on changes before the update stage, because the loop
   // changes its state only at the end of an update stage.
-  assign seq_next = header_seq + 10'd1;
+  assign header_next = header_seq + 10'd1;
 
   for (genvar i = 0; i < QUEUE; i++) begin : g_after
     assign after[i] = ~entry_valid_q[i] | precedes(header_seq, entry_seq_q[i]);
@@ -156,44 +157,43 @@ module llrb_scheduler (
 
   always_ff @(posedge clk) begin
     if (~update) begin
-      position_q    <= after;
-      seq_next_q    <= seq_next;
-      skip_q        <= ~precedes(header_seq, rp_q);
-      end_at_ack_q  <= ~precedes(seq_next, end_q);
-      kill_head_q   <= ~precedes(header_seq, entry_seq_q[0]);
-      head_stale_q  <= ~precedes(ack_q, entry_seq_q[0]);
-      kill_record_q <= ~precedes(header_seq, record_seq_q);
-      ack_next_q    <= ack_q + 10'd1;
+      position_q      <= after;
+      header_next_q   <= header_next;
+      frees_pointer_q <= ~precedes(header_seq, pointer_q);
+      ends_pass_q     <= ~precedes(header_next, limit_q);
+      frees_head_q    <= ~precedes(header_seq, entry_seq_q[0]);
+      head_stale_q    <= ~precedes(ack_q, entry_seq_q[0]);
+      frees_record_q  <= ~precedes(header_seq, record_seq_q);
+      ack_next_q      <= ack_q + 10'd1;
     end
   end
 
   // Start a pass on a NAK, or on an expiry in a slot with no acknowledge
   // or NAK, since either restarts the timer
-  assign push       = decoded_push & depth_q != 5'd16;
-  assign overflow   = decoded_push & depth_q == 5'd16;
-  assign expire     = timer_full_q & ~pass_q & sent_last_q != ack_q & ~header_ack & ~header_nak;
-  assign pass_start = decoded_nak | expire;
-  assign start_rp   = decoded_nak ? seq_next_q : ack_next_q;
-  assign start_live = start_rp != sent_next_q;
+  assign push          = decoded_push & depth_q != 5'd16;
+  assign overflow      = decoded_push & depth_q == 5'd16;
+  assign expire        = timer_full_q & ~pass_q & sent_last_q != ack_q & ~header_ack & ~header_nak;
+  assign pass_start    = decoded_nak | expire;
+  assign start_pointer = decoded_nak ? header_next_q : ack_next_q;
+  assign start_live    = start_pointer != sent_next_q;
 
   // End the pass once ack reaches its last flit, else move the pointer
   // past flits that the acknowledge frees
-  assign pass_end = decoded_free & end_at_ack_q;
-  assign skip     = decoded_free & skip_q;
+  assign pass_end = decoded_free & ends_pass_q;
+  assign skip     = decoded_free & frees_pointer_q;
   assign live     = pass_start ? start_live : pass_q & ~pass_end;
-  assign rp_use   = pass_start ? start_rp : (skip ? seq_next_q : rp_q);
+  assign pointer  = pass_start ? start_pointer : (skip ? header_next_q : pointer_q);
   assign blocked  = pass_start | pass_q;
 
   // Take the new request as the head when it sorts first
   assign insert_head = push & position_q[0];
   assign head_valid  = insert_head | entry_valid_q[0];
   assign head_seq    = insert_head ? decoded_seq : entry_seq_q[0];
-  assign head_stale  = decoded_free ? kill_head_q : ~insert_head & head_stale_q;
+  assign head_stale  = decoded_free ? frees_head_q : ~insert_head & head_stale_q;
 
   // Choose the flit of the slot: the pass, else the queue head, else the
-  // oldest new flit
-  // The choice is used only in update stages, which enable every register
-  // that it loads, so the phase stays out of its logic.
+  // oldest new flit. Only update stages use the choice, and they enable
+  // every register that it loads, so the phase stays out of its logic.
   assign replay_go    = ~almost_full & live;
   assign queue_go     = ~almost_full & ~blocked & head_valid;
   assign queue_replay = queue_go & ~head_stale;
@@ -203,7 +203,7 @@ module llrb_scheduler (
   assign choice_valid  = replay_go | queue_replay | new_go;
   assign choice_replay = replay_go | queue_go;
   assign choice_nop    = new_go & head_nop;
-  assign choice_seq    = replay_go ? rp_use : (queue_go ? head_seq : launch_q);
+  assign choice_seq    = replay_go ? pointer : (queue_go ? head_seq : launch_q);
 
   // Drive beat 0 from the update stage and beat 1 from its register
   always_ff @(posedge clk) begin
@@ -236,8 +236,8 @@ module llrb_scheduler (
       sent_next_q <= 10'd0;
       launch_q    <= 10'd0;
       pass_q      <= 1'b0;
-      rp_q        <= 10'd0;
-      end_q       <= 10'd0;
+      pointer_q   <= 10'd0;
+      limit_q     <= 10'd0;
     end else begin
       if (flit_sent) begin
         sent_last_q <= sent_next_q;
@@ -251,13 +251,13 @@ module llrb_scheduler (
           launch_q <= launch_q + 10'd1;
         end
         if (pass_start) begin
-          end_q <= sent_next_q;
+          limit_q <= sent_next_q;
         end
         if (blocked) begin
-          rp_q <= replay_go ? rp_use + 10'd1 : rp_use;
+          pointer_q <= replay_go ? pointer + 10'd1 : pointer;
         end
         pass_q <= live;
-      end else if (rp_q == end_q) begin
+      end else if (pointer_q == limit_q) begin
         pass_q <= 1'b0;
       end
     end
@@ -310,7 +310,7 @@ module llrb_scheduler (
     end else if (update) begin
       if (push) begin
         record_valid_q <= 1'b1;
-      end else if (decoded_free & kill_record_q) begin
+      end else if (decoded_free & frees_record_q) begin
         record_valid_q <= 1'b0;
       end
     end
