@@ -19,9 +19,13 @@ set_load 5 [all_outputs]
 # Clock the macros early until the tree exists
 # The tree clocks the macros about 50 ps ahead of the slice registers that drive them, which buys the macro
 # inputs their 50 ps of hold. With ideal clocks a latency on the macro clock pins stands for it. Once the tree
-# is built the propagated clocks carry the skew, so the latency must go.
+# is built the propagated clocks carry the skew, so the latency is taken off again: a pin latency left from an
+# earlier reading in the same session would keep the pin ideal.
+set macro_clock_pins [get_pins -hierarchical */clk]
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    set_clock_latency -50 [get_pins -hierarchical */clk]
+    set_clock_latency -50 $macro_clock_pins
+} else {
+    unset_clock_latency $macro_clock_pins
 }
 
 # Group the ports by interface
