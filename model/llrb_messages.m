@@ -264,6 +264,7 @@ begin
       queue[i] := queue[i - 1];
     end;
   end;
+  cover "selective request sorted ahead of an earlier one" position < queue_count;
   queue[position] := s;
   queue_count := queue_count + 1;
   record_seq := s;
@@ -287,6 +288,16 @@ function queued_after(s: seq_t): boolean;
 begin
   for i: queue_index_t do
     if i < queue_count & held(queue[i]) & distance(ack, queue[i]) > distance(ack, s) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function queued(s: seq_t): boolean;
+begin
+  for i: queue_index_t do
+    if i < queue_count & queue[i] = s then
       return true;
     end;
   end;
@@ -331,6 +342,7 @@ begin
     assert record_lap = buffer[slot(s)].lap
       "B0 drops a request for a flit of a later lap";
     cover "B0 drops a repeated request" true;
+    cover "B0 drops a request whose replay has left" !queued(s);
     return;
   end;
   if queue_count = QUEUE_SIZE then

@@ -1,7 +1,7 @@
 # Protocol models
 
 MODEL_BUILD  := $(BUILD)/model
-MODELS       := llrb_messages
+MODELS       := llrb_messages llrb_pipeline
 MODEL_LIMIT  := 300
 RUMUR_FLAGS  := --quiet --threads $(THREADS) --deadlock-detection stuck
 MODEL_CFLAGS := -O2 -mcx16 -pthread
@@ -10,7 +10,13 @@ MODEL_CFLAGS := -O2 -mcx16 -pthread
 # fail with the named property, which shows that the property can catch it.
 MUTANTS := \
 	llrb_messages:RECORD_CLEARED_ON_FREE:B0_drops_a_request_for_a_flit_of_a_later_lap \
-	llrb_messages:SKIP_FREED_IN_PASS:a_flit_is_sent_from_a_free_slot
+	llrb_messages:SKIP_FREED_IN_PASS:a_flit_is_sent_from_a_free_slot \
+	llrb_pipeline:READY_ON_ANY_FULL:the_holding_queue_overflows \
+	llrb_pipeline:TIMER_HELD_IN_PASS:the_replay_timer_cuts_a_go-back-N_pass \
+	llrb_pipeline:RECORD_CLEARED_ON_FREE:B0_drops_a_request_for_a_flit_of_a_later_lap \
+	llrb_pipeline:SKIP_FREED_IN_PASS:a_replay_reads_a_slot_that_does_not_hold_its_flit \
+	llrb_pipeline:END_PASS_AT_ACK:a_replay_reads_a_slot_that_does_not_hold_its_flit \
+	llrb_pipeline:READS_WIN_BANK:two_accesses_meet_on_one_bank
 
 .PHONY: model model-check model-mutants
 
@@ -18,7 +24,9 @@ model: model-check model-mutants
 
 model-check: $(MODELS:%=$(MODEL_BUILD)/%.pass)
 
-# Generate and compile a verifier
+# Generate and compile a verifier, keeping its C for debugging
+.SECONDARY: $(MODELS:%=$(MODEL_BUILD)/%.c)
+
 $(MODEL_BUILD)/%.c: model/%.m
 	@mkdir -p $(MODEL_BUILD)
 	rumur $(RUMUR_FLAGS) --output $@ $<
