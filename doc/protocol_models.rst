@@ -84,6 +84,9 @@ message that the verifier prints.
 - Deadlock: while a flit is held, a flit or header is in flight, a send
   or replay can start, or the timer can expire ("some progress rule is
   enabled"). The verifier also fails on a state with no enabled rule.
+  Because the timer can expire whenever a sent flit is unacknowledged,
+  this finds only states in which the block is stuck, not endless
+  replays without progress, which neither model checks.
 - B0: the valid ``LAST_SELECTIVE`` record always names a held flit, and
   B0 never drops a request for a flit of a later lap than the one
   recorded.
