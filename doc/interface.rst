@@ -226,8 +226,9 @@ bits 15:0 leave the block; every other bit of both beats is driven as zero.
 - while 256 flits are held, for every flit, NOPs included, from the beat 0
   after the one that filled the buffer (the beat 1 of a flit whose beat 0
   was taken is always taken);
-- while a replay is pending or in progress and the holding queue has no
-  room for another flit;
+- while the holding queue has no room for another flit, which happens
+  while a replay is pending or in progress and while
+  ``phy_tx_almost_full`` holds new flits back;
 - during a core reset, from the cycle after the synchronized reset is seen
   until the cycle after the logic is released (see Resets).
 
@@ -284,6 +285,14 @@ has been at the port.
        counted, and the replay timer recovers it. If ``S`` is not held or
        not sent, the request is dropped and counted as stale.
 
+A go-back-N pass sends its flits in ascending order from ``S+1`` to the
+last flit sent before the pass started. An acknowledge during the pass
+moves the pass on to ``ack+1``, so freed flits are skipped, and the pass
+ends as soon as ``ack`` reaches its last flit. A flit whose read has
+already been chosen is sent whole. A NAK during a pass starts the pass
+again from the flit after the one it names. A NAK that leaves nothing to
+replay starts no pass.
+
 Queued selective requests are replayed in serial-number order, whatever
 order they arrived in. A queued request whose flit has been acknowledged
 before its turn is dropped when it reaches the head, and counted as stale.
@@ -313,10 +322,11 @@ Replay timer
 
 The timer counts ``core_clk`` cycles while at least one sent flit is
 unacknowledged. It restarts from zero on every acknowledge or NAK that
-frees a flit and whenever a replay pass starts, and it is held while a
-replay pass is in progress. When it reaches ``REPLAY_TIMEOUT``, every sent
+frees a flit and whenever a replay pass starts, and it is held from the
+start of a pass until the last flit of the pass has been chosen. When it reaches ``REPLAY_TIMEOUT``, every sent
 unacknowledged flit is replayed as for a NAK of ``ack``, and the timeout
-counter and status bit are set.
+counter and status bit are set. A NAK and an expiry in the same slot
+give one pass, which is the NAK's, and ``TIMEOUTS`` does not count it.
 
 Every go-back-N pass, from a NAK or a timeout, adds one to the count of
 replays without progress, which saturates at 15. An acknowledge or NAK that
@@ -355,7 +365,9 @@ transfer is taken while that logic is in reset.
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles
      - Lowers every AXI ready and valid output and returns the AXI channels
-       to idle. Traffic, registers and thresholds are unchanged.
+       to idle. Traffic, registers and thresholds are unchanged. A write
+       whose address and data were both taken before the ports closed is
+       performed, and its response is lost.
 
 After a core reset, if the first beat that the ingress takes has
 ``arb_last`` high, it is the remainder of a flit cut by the reset and is
@@ -391,7 +403,7 @@ given first, and are otherwise free in order.
      - W1C
      - bit 0 replay timeout, bit 1 retrain requested, bit 2 selective queue
        overflow, bit 3 stale header, bit 4 parity error in a replayed flit;
-       bits 31:5 reserved, read as zero. A bit
+       bits 31:5 reserved, read as zero (B0 uses bit 5, see below). A bit
        is set by its event and cleared by writing 1; an event in the cycle
        of the clear leaves the bit set.
    * - 0x04
@@ -451,3 +463,16 @@ given first, and are otherwise free in order.
      - ``core_clk`` cycles in which a full buffer held off a new flit
 
 Counters are 32 bits and wrap.
+
+B0 stepping
+-----------
+
+The B0 stepping changes two things and nothing else at the ports.
+
+- A selective NAK whose sequence number equals ``LAST_SELECTIVE`` while its
+  valid bit is set is dropped rather than queued. It is not counted in
+  ``DROPPED``.
+- ``STATUS`` bit 5 is a sticky full-buffer stall bit. It is set in every
+  ``core_clk`` cycle in which a full buffer holds off a new flit (the same
+  condition that ``FULL_STALLS`` counts), and is cleared by writing 1 to it.
+  As with the other bits, a stall in the cycle of the clear leaves it set.
