@@ -61,6 +61,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
+# Keep the values that the RTL gives under an unknown select
+# Before the reset synchronizers settle, equal arms under an unknown select would else give x at arb_ready
+# and many more outputs in a four-state simulation of the netlist.
+set_design_rules -needed_arms
+
 # Read the design
 set words [list -top $top]
 foreach parameter $parameters { lappend words -parameter $parameter }

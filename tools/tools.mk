@@ -12,11 +12,13 @@ PNR        := $(PNR_TOOL) -exit
 HOLD_FLITS ?=
 SYNTH_PARAMETERS := $(if $(HOLD_FLITS),HOLD_FLITS=$(HOLD_FLITS))
 SYNTH_NETLIST    := $(BUILD)/$(TOP)/1_synth.v
+SYNTH_LOG        := $(BUILD)/$(TOP)/1_synth.log
+SYNTH_SOURCES    ?=
 SYNTH_LIB_DIR    := $(BUILD)/$(TOP)/lib
 SYNTH_INPUTS     := design.json $(sort $(wildcard rtl/*.sv rtl/*.svh)) $(sort $(wildcard constraints/*.sdc)) \
                     tools/synth.tcl tools/sources.tcl /opt/signoff/sdc.tcl
-SYNTH_WORDS      := netlist=$(SYNTH_NETLIST) log=$(BUILD)/$(TOP)/1_synth.log reports=$(BUILD)/$(TOP)/synth \
-                    libs=$(SYNTH_LIB_DIR) $(if $(SYNTH_PARAMETERS),parameters=$(SYNTH_PARAMETERS))
+SYNTH_WORDS      := netlist=$(SYNTH_NETLIST) log=$(SYNTH_LOG) reports=$(BUILD)/$(TOP)/synth libs=$(SYNTH_LIB_DIR) \
+                    $(if $(SYNTH_PARAMETERS),parameters=$(SYNTH_PARAMETERS)) $(if $(SYNTH_SOURCES),sources='$(SYNTH_SOURCES)')
 ASAP7_LIBS       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Unpack the slow-corner libraries
@@ -35,12 +37,12 @@ $(SYNTH_LIB_DIR)/unpacked.txt:
 
 # The tool's version is a word of the command, so a new build reruns the step.
 synth: $(SYNTH_LIB_DIR)/unpacked.txt
-	flow/run_stage.sh synth -o $(SYNTH_NETLIST) $(addprefix -i ,$(SYNTH_INPUTS)) -l $(BUILD)/$(TOP)/synth.log -- \
+	flow/run_stage.sh synth -o $(SYNTH_NETLIST) -o $(SYNTH_LOG) $(addprefix -i ,$(SYNTH_INPUTS)) -l $(BUILD)/$(TOP)/synth.log -- \
 	  env SYNTH_VERSION="$$($(SYNTH_TOOL) --version)" $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_WORDS)
-	cat $(BUILD)/$(TOP)/1_synth.log
+	cat $(SYNTH_LOG)
 
 # Equivalence of the latest netlist with the RTL
 eqcheck: synth
-	BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" tools/eqcheck.sh
+	BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SOURCES="$(SYNTH_SOURCES)" tools/eqcheck.sh
 
 .PHONY: eqcheck
