@@ -1,4 +1,4 @@
-# Ammer-LLRB shared constraints
+# Ammer-LLRB constraints common to both modes
 
 # Clock uncertainty
 set_clock_uncertainty -setup 28 [all_clocks]
