@@ -1,16 +1,49 @@
 {
   "top": "llrb",
-  "files": ["rtl/llrb.sv"],
+  "files": [
+    "rtl/llrb_reset_sync.sv",
+    "rtl/llrb_clock_gate.sv",
+    "rtl/llrb_sram.sv",
+    "rtl/llrb_ingress.sv",
+    "rtl/llrb_hold_queue.sv",
+    "rtl/llrb_slice.sv",
+    "rtl/llrb_header_decoder.sv",
+    "rtl/llrb_scheduler.sv",
+    "rtl/llrb_merger.sv",
+    "rtl/llrb_csr.sv",
+    "rtl/llrb.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "axi_clk", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "llrb_tb",
-    "files": ["tb/llrb_ref.sv", "tb/llrb_tb.sv"],
+    "files": [
+      "tb/llrb_ref.sv",
+      "tb/llrb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -32,9 +65,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/llrb_ref.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/llrb_func.sdc"]},
-  "goal": {"figure": "flit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/llrb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "flit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
