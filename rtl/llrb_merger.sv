@@ -42,7 +42,6 @@ module llrb_merger (
   logic          replay_q;
   logic [9:0]    seq_q;
   logic [15:0]   header_q;
-  logic          sent_q;
   logic          replayed_q;
   logic          parity_error_q;
 
@@ -133,14 +132,12 @@ module llrb_merger (
     assign phy_tx_data[16 + group*63 +: 63] = bits_q & {63{mask_q}};
   end
 
-  // Count flits on the port and parity errors in replays
+  // Count replayed flits and parity errors
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      sent_q         <= 1'b0;
       replayed_q     <= 1'b0;
       parity_error_q <= 1'b0;
     end else begin
-      sent_q         <= valid_q & last_q & data_q & ~replay_q;
       replayed_q     <= valid_q & last_q & replay_q;
       parity_error_q <= |slice_parity_error;
     end
@@ -151,8 +148,11 @@ module llrb_merger (
   assign phy_tx_last          = last_q;
   assign phy_tx_seq           = seq_q;
 
+  // Count a new flit as sent while its beat 1 is at the pins, so a header
+  // in that same cycle already finds it sent
+  assign flit_sent = valid_q & last_q & data_q & ~replay_q;
+
   assign almost_full         = almost_full_q;
-  assign flit_sent           = sent_q;
   assign event_flit_replayed = replayed_q;
   assign event_parity_error  = parity_error_q;
 
