@@ -1,0 +1,3 @@
+# Shift register clock
+
+create_clock -name core_clk -period 943 [get_ports core_clk]

@@ -1,0 +1,1 @@
+{"top": "llrb", "files": ["llrb.sv"], "inc": []}
