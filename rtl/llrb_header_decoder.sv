@@ -33,6 +33,7 @@ module llrb_header_decoder (
   logic [1:0] waiting_type_q;
   logic [9:0] waiting_seq_q;
 
+  logic       port_header;
   logic       header_valid;
   logic [1:0] header_type;
   logic [9:0] after_ack;
@@ -60,26 +61,30 @@ module llrb_header_decoder (
     seq_q   <= phy_rx_seq;
   end
 
-  // Keep a header that arrives in an update cycle for the next compare
-  // stage. Headers come at most every second cycle, so one is enough.
+  // A valid cycle with type 00 carries no header and must not displace one
+  assign port_header = valid_q & type_q != 2'b00;
+
+  // Keep a header that reaches the port register in an update cycle for
+  // the next compare stage. Headers come at most every second cycle, so one
+  // is enough.
   always_ff @(posedge clk) begin
     if (logic_reset | compare_stage) begin
       waiting_q <= 1'b0;
-    end else if (valid_q) begin
+    end else if (port_header) begin
       waiting_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~compare_stage & valid_q) begin
+    if (~compare_stage & port_header) begin
       waiting_type_q <= type_q;
       waiting_seq_q  <= seq_q;
     end
   end
 
-  assign header_valid = compare_stage & (valid_q | waiting_q);
-  assign header_type  = valid_q ? type_q : waiting_type_q;
-  assign header_seq   = valid_q ? seq_q : waiting_seq_q;
+  assign header_valid = compare_stage & (port_header | waiting_q);
+  assign header_type  = port_header ? type_q : waiting_type_q;
+  assign header_seq   = port_header ? seq_q : waiting_seq_q;
 
   // Check the window in serial-number order. A flit is held and sent when
   // it comes after ack and not after the last sent flit, so both distances
