@@ -46,3 +46,6 @@ eqcheck: synth
 	BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SOURCES="$(SYNTH_SOURCES)" tools/eqcheck.sh
 
 .PHONY: eqcheck
+
+# Simulation of a file list in four states, cell specify blocks off
+SIM_FILELIST := $(SIM_TOOL) sim -nospecify --top {top} -f {sources}
