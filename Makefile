@@ -13,6 +13,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include signoff/scripts.mk
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/model

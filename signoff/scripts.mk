@@ -11,7 +11,7 @@ KIT_MODELS       := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # The simulator compiles and runs {top} from the file list {sources} in four
 # states, with the cell models' specify blocks off.
 SCRIPTS_LAYOUT    = env FLOW_DIR=flow $(PNR)
-SCRIPTS_SIMULATE  = $(SIM_TOOL) sim -nospecify --top {top} -f {sources}
+SCRIPTS_SIMULATE  = $(SIM_FILELIST)
 
 # Limits of the specification
 UTILIZATION_START_PCT     := 54
