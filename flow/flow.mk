@@ -12,7 +12,7 @@ FLOW_ENV      := env FLOW_DIR=flow RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORT
 STAGE         := flow/run_stage.sh
 LAYOUT_VIEWER := openroad -exit -no_init
 
-.PHONY: check-floorplan
+.PHONY: check-floorplan cts finish gds eco final
 
 # Floorplan, grid and scan flops
 floorplan: synth
@@ -29,30 +29,97 @@ floorplan: synth
 	  -o $(FLOW_RESULTS)/2_floorplan.odb \
 	  -- $(FLOW_ENV) $(PNR) flow/scan_swap.tcl
 
-# Placement, scan stitch, reports and picture
+# Placement, spare cells, scan stitch, repair, reports and picture
 place: floorplan
 	@$(STAGE) global_place -l $(FLOW_LOGS)/3_1_global_place.log \
 	  $(addprefix -i ,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_SDC_ALL) flow/global_place.tcl $(FLOW_COMMON)) \
 	  -o $(FLOW_RESULTS)/3_1_global.odb \
 	  -- $(FLOW_ENV) $(PNR) flow/global_place.tcl
-	@$(STAGE) scan_stitch -l $(FLOW_LOGS)/3_2_scan_stitch.log \
-	  $(addprefix -i ,$(FLOW_RESULTS)/3_1_global.odb $(FLOW_SDC_ALL) flow/scan_stitch.tcl flow/scan_util.tcl $(FLOW_COMMON)) \
-	  -o $(FLOW_RESULTS)/3_2_scan.odb -o $(FLOW_REPORTS)/scan_chains.txt \
+	@$(STAGE) spares -l $(FLOW_LOGS)/3_2_spares.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/3_1_global.odb $(FLOW_SDC_ALL) flow/spares.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/3_2_spares.odb \
+	  -- $(FLOW_ENV) $(PNR) flow/spares.tcl
+	@$(STAGE) scan_stitch -l $(FLOW_LOGS)/3_3_scan_stitch.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/3_2_spares.odb $(FLOW_SDC_ALL) flow/scan_stitch.tcl flow/scan_util.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/3_3_scan.odb -o $(FLOW_REPORTS)/scan_chains.txt \
 	  -- $(FLOW_ENV) $(PNR) flow/scan_stitch.tcl
-	@$(STAGE) detail_place -l $(FLOW_LOGS)/3_3_detail_place.log \
-	  $(addprefix -i ,$(FLOW_RESULTS)/3_2_scan.odb $(FLOW_SDC_ALL) flow/detail_place.tcl $(FLOW_COMMON)) \
+	@$(STAGE) detail_place -l $(FLOW_LOGS)/3_4_detail_place.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/3_3_scan.odb $(FLOW_SDC_ALL) flow/detail_place.tcl $(FLOW_COMMON)) \
 	  -o $(FLOW_RESULTS)/3_place.odb -o $(FLOW_RESULTS)/3_place.def -o $(FLOW_RESULTS)/3_place.v \
 	  -- $(FLOW_ENV) $(PNR) flow/detail_place.tcl
-	@$(STAGE) place_report -l $(FLOW_LOGS)/3_4_report.log \
+	@$(STAGE) place_report -l $(FLOW_LOGS)/3_5_report.log \
 	  $(addprefix -i ,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/bumps_VDD.vsrc $(FLOW_RESULTS)/bumps_VSS.vsrc $(FLOW_SDC_ALL) flow/report.tcl $(FLOW_COMMON)) \
 	  -o $(FLOW_REPORTS)/place_summary.txt -o $(FLOW_REPORTS)/place_congestion.txt \
 	  -- $(FLOW_ENV) $(PNR) flow/report.tcl
-	@$(STAGE) place_image -l $(FLOW_LOGS)/3_5_image.log \
+	@$(STAGE) place_image -l $(FLOW_LOGS)/3_6_image.log \
 	  $(addprefix -i ,$(FLOW_RESULTS)/3_place.def flow/image.tcl flow/settings.tcl) \
 	  -o $(FLOW_REPORTS)/place.png \
 	  -- env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow IMAGE_DEF=$(FLOW_RESULTS)/3_place.def \
 	     IMAGE_PNG=$(FLOW_REPORTS)/place.png $(LAYOUT_VIEWER) flow/image.tcl
 	@cat $(FLOW_REPORTS)/place_summary.txt
+
+# Clock trees and timing repair at both corners
+cts: place
+	@$(STAGE) cts -l $(FLOW_LOGS)/4_1_cts.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_ALL) flow/cts.tcl flow/stage_report.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/4_1_cts.odb \
+	  -- $(FLOW_ENV) $(PNR) flow/cts.tcl
+	@$(STAGE) post_cts -l $(FLOW_LOGS)/4_2_post_cts.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/4_1_cts.odb $(FLOW_SDC_ALL) flow/post_cts.tcl flow/stage_report.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/4_cts.odb -o $(FLOW_REPORTS)/cts_summary.txt \
+	  -- $(FLOW_ENV) $(PNR) flow/post_cts.tcl
+	@cat $(FLOW_REPORTS)/cts_summary.txt
+
+# Global and detailed routing
+route: cts
+	@$(STAGE) global_route -l $(FLOW_LOGS)/5_1_global_route.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC_ALL) flow/global_route.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/5_1_grt.odb -o $(FLOW_REPORTS)/grt_summary.txt \
+	  -- $(FLOW_ENV) $(PNR) flow/global_route.tcl
+	@cat $(FLOW_REPORTS)/grt_summary.txt
+	@$(STAGE) detail_route -l $(FLOW_LOGS)/5_2_detail_route.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SDC_ALL) flow/detail_route.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/5_route.odb -o $(FLOW_REPORTS)/route_summary.txt \
+	  -- $(FLOW_ENV) $(PNR) flow/detail_route.tcl
+	@cat $(FLOW_REPORTS)/route_summary.txt
+
+# Antenna check, fill, spare map and the A0 views
+finish: route
+	@$(STAGE) finish -l $(FLOW_LOGS)/6_1_finish.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC_ALL) flow/finish.tcl flow/stage_report.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/6_final.odb -o $(FLOW_RESULTS)/6_final.def -o $(FLOW_RESULTS)/6_final.v \
+	  -o $(FLOW_REPORTS)/spares.txt -o $(FLOW_REPORTS)/final_summary.txt \
+	  -- $(FLOW_ENV) $(PNR) flow/finish.tcl
+	@cat $(FLOW_REPORTS)/final_summary.txt
+
+GDS_PYTHON ?= $(PYTHON_EXE)
+GDS_COMMAND = env FLOW_HOME=$(FLOW_HOME) $(GDS_PYTHON) flow/gds.py
+
+gds: finish
+	@$(STAGE) gds -l $(FLOW_LOGS)/6_2_gds.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/6_final.def flow/gds.py) \
+	  -o $(FLOW_RESULTS)/6_final.gds \
+	  -- $(GDS_COMMAND) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
+
+# Repair ECO on the routed database, its GDS and the final picture
+eco: finish
+	@$(STAGE) eco -l $(FLOW_LOGS)/7_1_eco.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/6_final.odb $(FLOW_SDC_ALL) flow/eco.tcl flow/stage_report.tcl $(FLOW_COMMON)) \
+	  -o $(FLOW_RESULTS)/final.odb -o $(FLOW_RESULTS)/final.def -o $(FLOW_RESULTS)/final.v \
+	  -o $(FLOW_REPORTS)/eco_summary.txt \
+	  -- $(FLOW_ENV) $(PNR) flow/eco.tcl
+	@cat $(FLOW_REPORTS)/eco_summary.txt
+
+final: gds eco
+	@$(STAGE) final_gds -l $(FLOW_LOGS)/7_2_gds.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/final.def flow/gds.py) \
+	  -o $(FLOW_RESULTS)/final.gds \
+	  -- $(GDS_COMMAND) $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.gds
+	@$(STAGE) final_image -l $(FLOW_LOGS)/7_3_image.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/final.def flow/image.tcl flow/settings.tcl) \
+	  -o $(FLOW_REPORTS)/final.png \
+	  -- env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow IMAGE_DEF=$(FLOW_RESULTS)/final.def \
+	     IMAGE_PNG=$(FLOW_REPORTS)/final.png $(LAYOUT_VIEWER) flow/image.tcl
 
 # Hold the placed design and the settings to the floorplan and scan targets
 check-floorplan: place

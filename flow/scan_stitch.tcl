@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan_util.tcl
-load_step $results/3_1_global.odb
+load_step $results/3_2_spares.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -17,16 +17,16 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is clocked from '$port', not from core_clk or axi_clk"
   }
   set box [$inst getBBox]
-  dict lappend domains $port [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}] $inst]
+  dict lappend domains $port [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}] $inst \
+    [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # Order the flops along strips of 5.4 um, north in even strips and south in
 # odd ones, so that neighbours in a chain sit close together
-set strip_width 5.4
-proc serpentine {flops} {
+proc serpentine {flops {strip_width 5.4}} {
   set strips [dict create]
   foreach flop $flops {
-    dict lappend strips [expr {int(floor([lindex $flop 0] / $::strip_width))}] $flop
+    dict lappend strips [expr {int(floor([lindex $flop 0] / $strip_width))}] $flop
   }
   set order {}
   foreach strip [lsort -integer [dict keys $strips]] {
@@ -36,10 +36,31 @@ proc serpentine {flops} {
   return $order
 }
 
+# Keep the flops of one clock gate together in the chains, and order the
+# gates by where their flops sit. Neighbours on one gate share the clock
+# tree down to its leaves, so their shift paths need few hold buffers.
+proc gate_order {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}]
+    lappend centres [list $x $y $net]
+  }
+  set order {}
+  foreach centre [serpentine $centres 20.0] {
+    lappend order {*}[serpentine [dict get $groups [lindex $centre 2]]]
+  }
+  return $order
+}
+
 # Split each domain into balanced chains
 set chains {}
 foreach {port count} [list core_clk $scan_chains_core axi_clk $scan_chains_axi] {
-  set order [serpentine [dict get $domains $port]]
+  set order [gate_order [dict get $domains $port]]
   set total [llength $order]
   set start 0
   for {set chain 0} {$chain < $count} {incr chain} {
@@ -144,5 +165,5 @@ if {$tie ne "NULL"} {
   remove_if_unread $tie
 }
 
-write_db $results/3_2_scan.odb
+write_db $results/3_3_scan.odb
 stage_done scan_stitch

@@ -36,5 +36,56 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_skip_pattern *sync_stage*
 
 # Placement and repair
-set place_density 0.60
+# A target of 0.45 spreads the hold queue and slice logic out of the middle
+# channel, whose horizontal tracks overflowed at 0.60.
+set place_density 0.45
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
+
+# Spare cells
+set spare_share 0.03
+set spare_reach 40.0
+set spare_cells {
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  xor2 XOR2x1_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  mux_ao22 AO22x1_ASAP7_75t_R
+  mux_inv INVx1_ASAP7_75t_R
+  inv INVx1_ASAP7_75t_R
+  flop0 SDFHx1_ASAP7_75t_L
+  flop1 SDFHx1_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+# Extra clusters around the blocks that the B0 changes touch
+set spare_extra {u_scheduler 6 u_csr 3}
+
+# Clock tree
+# Clock wires are estimated as M5, where the tree is routed, in place of the
+# platform's average of all layers.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+# The tree is built at the slow corner, where a slew of 70 ps at the
+# register pins reads under 50 ps at the typical corner that holds the 60 ps
+# limit.
+set clock_max_slew 70
+set clock_max_skew 30
+set clock_cluster_size 32
+set clock_cluster_diameter 40
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 24
+set hold_margin 10
+
+# Routing
+# Keep a quarter of the lower layers for pin access. M6 and M7 reach no cell
+# pin and the grid's vias are blockages of their own, so less is held back
+# on the only horizontal layer over the macros.
+set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
+set route_threads 8
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ECO
+set eco_hold_cell HB1xp67_ASAP7_75t_R

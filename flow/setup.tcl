@@ -7,24 +7,46 @@ file mkdir $results $reports
 
 set_thread_count 4
 
-# Read the slow corner
-foreach vt {RVT LVT SLVT} {
-  foreach part {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                  OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib \
-                  SIMPLE_${vt}_SS_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $part]
-  }
+# Read the corners
+# A stage that sets flow_corners before it sources this file gets those
+# corners, else the slow one alone.
+if {![info exists flow_corners]} {
+  set flow_corners {slow}
 }
-read_liberty $platform/lib/NLDM/$macro_master.lib
+set corner_tags {slow SS fast FF typical TT}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+  set tag [dict get $corner_tags $corner]
+  set corner_words [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach part [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                    OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib \
+                    SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
+      read_liberty {*}$corner_words $platform/lib/NLDM/asap7sc7p5t_$part
+    }
+  }
+  read_liberty {*}$corner_words $platform/lib/NLDM/$macro_master.lib
+}
 set_dont_use $repair_dont_use
 
-# Read a saved step with its constraints and wire values
+# Read a saved step with its constraints and wire values. Behind the clock
+# tree the constraints are read once the wires are estimated, because the
+# port budgets count from the mean clock arrival that the wires give.
 proc load_step {odb} {
   global platform
   read_db $odb
-  read_sdc $::env(SDC)
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+  } else {
+    read_sdc $::env(SDC)
+  }
 }
 
 proc stage_done {name} {
