@@ -317,7 +317,9 @@ module llrb_scheduler (
   end
 
   always_ff @(posedge clk) begin
-    if (update & push) begin
+    if (logic_reset) begin
+      record_seq_q <= 10'd0;
+    end else if (update & push) begin
       record_seq_q <= decoded_seq;
     end
   end
