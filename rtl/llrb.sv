@@ -1,7 +1,7 @@
 // Link-layer retry buffer
 
 module llrb #(
-  parameter int HOLD_FLITS = 2
+  parameter int HOLD_FLITS = 3
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,

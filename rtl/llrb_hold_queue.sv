@@ -1,7 +1,7 @@
 // Holding queue of new flits
 
 module llrb_hold_queue #(
-  parameter int HOLD_FLITS = 2
+  parameter int HOLD_FLITS = 3
 ) (
   input  logic          clk,
   input  logic          logic_reset,
