@@ -138,14 +138,39 @@ module llrb_hold_queue #(
     end
   end
 
-  // Read the popped beat onto the write bus
-  assign pop_word   = entry_word[pop_ptr_q];
+  // Read the popped beat onto the write bus. The selects compare each index
+  // in turn, so pointer codes past the last entry read zero, not x, and
+  // synthesis, simulation and the equivalence proof agree on them.
+  always_comb begin
+    pop_word = '0;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      if (pop_ptr_q == BEAT_BITS'(beat)) begin
+        pop_word = entry_word[beat];
+      end
+    end
+  end
+
+  always_comb begin
+    nop_header = '0;
+    for (int flit = 0; flit < HOLD_FLITS; flit++) begin
+      if (pop_flit == FLIT_BITS'(flit)) begin
+        nop_header = entry_header[flit];
+      end
+    end
+  end
+
   assign write_word = {pop_word[1017:1010], 6'b0, pop_word[1009:0]};
-  assign nop_header = entry_header[pop_flit];
 
   // Offer the oldest flit once its beat 1 is here or arriving
   assign head_ready = avail_q != 2'd0 | (push_valid & push_last);
-  assign head_nop   = nop_q[head_q];
+  always_comb begin
+    head_nop = 1'b0;
+    for (int flit = 0; flit < HOLD_FLITS; flit++) begin
+      if (head_q == FLIT_BITS'(flit)) begin
+        head_nop = nop_q[flit];
+      end
+    end
+  end
 
   // Count free entries from registers only. Beat 0 pops in the cycle of
   // its slot decision and is left out, and the beat 1 that follows it is
