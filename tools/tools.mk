@@ -42,7 +42,7 @@ synth: $(SYNTH_LIB_DIR)/unpacked.txt
 	cat $(SYNTH_LOG)
 
 # Equivalence of the latest netlist with the RTL
-eqcheck: synth
+eqcheck: place
 	BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SOURCES="$(SYNTH_SOURCES)" tools/eqcheck.sh
 
 .PHONY: eqcheck
