@@ -6,7 +6,7 @@ THREADS  ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all model bench synth floorplan place route signoff ci clean
+.PHONY: all model bench synth floorplan place route signoff signoff-run check-bumps ci clean
 
 all: place
 
@@ -14,6 +14,17 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include signoff/scripts.mk
+
+# Compare the committed bump list with the one the grid stage wrote
+check-bumps: place
+	tail -n +2 signoff/$(TOP)_bumps.toml | diff - $(BUILD)/$(TOP)/reports/bumps.toml
+
+# Run the whole sign-off, then the project's own scripts, which read its parasitics
+signoff-run: final check-bumps
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+signoff: signoff-run
+	$(MAKE) signoff-scripts
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/model

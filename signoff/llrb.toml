@@ -1,4 +1,4 @@
-include = "signoff/llrb.limits.toml"
+include = ["signoff/llrb.limits.toml", "signoff/llrb_bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -38,3 +38,8 @@ scheme = "other"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset pins drive the domain resets directly, under tester control"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
