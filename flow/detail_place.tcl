@@ -3,10 +3,11 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_step $results/3_3_scan.odb
 
-# Lift the case analysis from scan_en, so that repair builds its buffer tree
-unset_case_analysis [get_ports scan_en]
+# Buffer every port, then repair slew and load, with the scan_en tree
+time_shift_paths
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_limits
 
 # Legalize before the setup repair, because global placement leaves cells
 # over the macros, and moving them out afterwards undid the repair.

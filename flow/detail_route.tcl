@@ -4,9 +4,12 @@ set flow_corners {slow fast typical}
 set clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 load_step $results/5_1_grt.odb
-unset_case_analysis [get_ports scan_en]
-set_thread_count $route_threads
 
+# Time the shift paths too
+time_shift_paths
+
+# Route on the threads set aside for it
+set_thread_count $route_threads
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -verbose 1

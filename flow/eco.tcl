@@ -6,7 +6,9 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 load_step $results/6_final.odb
 set block [ord::get_db_block]
-unset_case_analysis [get_ports scan_en]
+
+# Time the shift paths too
+time_shift_paths
 
 # Time the extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -21,7 +23,7 @@ foreach inst [$block getInsts] {
 
 # Repair the last slew, setup and hold misses
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 

@@ -21,6 +21,9 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
+# Build every cell from its LEF first, so that the macros, which have no
+# layout in the kit, keep their pins and outline
+options.lefdef_config.macro_resolution_mode = 1
 layout = db.Layout()
 layout.read(def_path, options)
 top = layout.top_cell()
@@ -43,8 +46,7 @@ for path in cell_gds:
         replaced.add(source.name)
     print(f"gds: {path}: {len(replaced)} cells replaced so far")
 
-# Stop on a standard cell that has no layout. The macros have none and stay
-# as their abstracts.
+# Stop on a standard cell that has no layout
 missing = sorted(cell.name for cell in layout.each_cell() if "_ASAP7_75t_" in cell.name and cell.name not in replaced)
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")

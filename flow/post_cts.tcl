@@ -6,15 +6,15 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 load_step $results/4_1_cts.odb
 
-# Time the shift paths into the scan inputs for hold, as the tester sees them
-unset_case_analysis [get_ports scan_en]
+# Time the shift paths too
+time_shift_paths
 estimate_parasitics -placement
 set summary [timing_summary tree]
 
 # Repair setup, then hold at every corner. Only the ends that miss the
 # margin are padded, because the repair otherwise pads narrow passes too,
 # which took 600 more buffers here.
-repair_design
+repair_limits
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 

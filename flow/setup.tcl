@@ -49,6 +49,29 @@ proc load_step {odb} {
   }
 }
 
+# Time the shift paths in the functional session as well. With scan_en free
+# and the scan ports' false paths taken back, repair builds the scan_en tree
+# and pads hold on the chains. The shift mode also times hold from the reset
+# pins, as inputs of their clocks.
+proc time_shift_paths {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  unset_path_exceptions -to [get_ports {scan_out[*]}]
+  foreach {port clock} {core_rst_n core_clk axi_rst_n axi_clk} {
+    unset_path_exceptions -hold -from [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+  }
+}
+
+# Repair slew, load and fanout with scan_mode free. Its case analysis holds
+# the net constant, so the timer gives it no slew, though sign-off holds it
+# to the limits in each mode.
+proc repair_limits {} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -case_ports
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
 proc stage_done {name} {
   puts "STAGE $name done in [expr {[clock milliseconds] / 1000 - $::stage_start}] s"
 }

@@ -31,6 +31,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A cluster is laid from 3 um west of its point to about 3 um east of it, so
+# a point keeps that much room from the core edge and from the keep-outs
 proc blocked {x y} {
   lassign $::core_box left bottom right top
   if {$x < $left + 3 || $x > $right - 6 || $y < $bottom + 1 || $y > $top - 1} {

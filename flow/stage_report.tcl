@@ -131,7 +131,8 @@ proc clock_summary {corner} {
   return $lines
 }
 
-# Setup and hold at each corner, and the limits that repair keeps
+# Setup and hold at each corner, and the limits that repair keeps, with
+# scan_mode free as in repair_limits
 proc timing_summary {stage} {
   set lines {}
   foreach corner $::flow_corners {
@@ -140,8 +141,10 @@ proc timing_summary {stage} {
       $stage $corner [worst_slack -max {*}$words] [total_negative_slack -max {*}$words] \
       [worst_slack -min {*}$words] [total_negative_slack -min {*}$words]]
   }
+  unset_case_analysis [get_ports scan_mode]
   lappend lines [format "%-12s limits   slew %d, capacitance %d, fanout %d violations" $stage \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  set_case_analysis 0 [get_ports scan_mode]
   return $lines
 }
 
