@@ -6,7 +6,7 @@ THREADS  ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all model bench synth floorplan place route signoff signoff-run check-bumps ci clean
+.PHONY: all model bench synth floorplan place route signoff check-bumps ci clean
 
 all: place
 
@@ -19,12 +19,13 @@ include signoff/scripts.mk
 check-bumps: place
 	tail -n +2 signoff/$(TOP)_bumps.toml | diff - $(BUILD)/$(TOP)/reports/bumps.toml
 
-# Run the whole sign-off, then the project's own scripts, which read its parasitics
-signoff-run: final check-bumps
-	signoff run signoff/$(TOP).toml -j $(THREADS)
-
-signoff: signoff-run
-	$(MAKE) signoff-scripts
+# Run the whole sign-off, then the project's own scripts, which read its
+# parasitics. The scripts run even when the sign-off fails, so every miss shows.
+signoff: final check-bumps
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/model
