@@ -52,9 +52,8 @@ Module                     Function                                             
 ``llrb_reset_sync``        reset synchronizer wrapper, one for each domain             south
 =========================  ==========================================================  ===========
 
-``HOLD_FLITS`` sets the depth of the holding queue. It is accepted from 1
-to 3 with throughput unchanged, and is chosen after the first synthesis
-(see Budgets).
+``HOLD_FLITS`` sets the depth of the holding queue, from 1 to 3. It is 3,
+chosen after the first synthesis (see Budgets).
 
 Buffer
 ------
@@ -426,7 +425,7 @@ Throughput                one flit every two cycles                     ``test=w
 Latency                   at most 10 cycles                             ``test=selective``
                           (``FIGURE replay_latency``)
 PHY beats after the flag  at most 8 (7 by design)                       ``test=flow_control``
-Cells                     about 30,000 at ``HOLD_FLITS`` = 2            first synthesis
+Cells                     about 29,000 at ``HOLD_FLITS`` = 3            first synthesis
 Utilization               54% at the floorplan                          floorplan check
 SLVT                      at most 32% of cells                          the project's count
 Idle power                cell power at most 15% of the full-load run   ``test=idle`` against
@@ -438,13 +437,16 @@ B0 changes                at most 30 gates each                         ECO gate
 ========================  ============================================  ===========================
 
 The statement of work estimates about 50,000 cells (section Scope). The
-function as planned needs about 30,000 at ``HOLD_FLITS`` = 2, and a depth
-step moves about 4,000, so depths 1 to 3 span about 26,000 to 34,000 and
-none reaches the estimate. The planned size is therefore corrected to
-about 30,000 cells, and nothing is added to reach a size. The depth is set
-after the first synthesis to the one that comes nearest to the estimate.
-The measured count and the chosen depth are recorded here after the first
-synthesis. The ``cells`` setting of the specification's limits is 100,000.
+first synthesis gave 22,446 cells at ``HOLD_FLITS`` = 1, 26,608 at 2 and
+28,948 at 3, so a depth step moves about 2,000 to 4,000 cells and no depth
+reaches the estimate. The depth is set to 3, the nearest, and the planned
+size is corrected to about 29,000 cells at synthesis. Nothing is added to
+reach a size. The run record of the first synthesis in ``runs/`` gives the
+counts. The ``cells`` setting of the specification's limits is 100,000.
+
+Depth 1 does not keep the throughput. The registered ``arb_ready`` cannot
+see the beat being taken in the same cycle, so a queue of one flit takes a
+flit every four cycles. Depths 2 and 3 take one every two cycles.
 
 The idle budget is at risk from the clock tree above the gates, which
 still toggles in idle. It is measured from the first routed database.
