@@ -45,8 +45,7 @@ none, and the test or run that covers it.
    "DR-8", "A NAK that frees nothing, shortly before the timer expires, had
    its go-back-N pass cut by the expiry and restarted, counting two replays
    for one error.", "medium", "The timer restarts when a pass starts and is
-   held while it runs, and a NAK wins over an expiry in the same slot.", "``test=timer``,
-   ``test=protocol_nak_before_timeout``"
+   held while it runs, and a NAK wins over an expiry in the same slot.", "``test=timer``"
    "DR-9", "Point bump sources at 50 um gave about 3.5% static drop at 0.63
    V over the macro block.", "high", "Drop judged at SS, bumps as pad
    footprints on M9 at 40 um or less.", "sign-off ``ir`` at SS"
