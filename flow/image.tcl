@@ -9,5 +9,5 @@ read_lef $macro_lef
 read_def $::env(IMAGE_DEF)
 
 # Show the cells and macros without the grid over them
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 720 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} -display_option {Instances/Physical/* false} $::env(IMAGE_PNG)
