@@ -57,7 +57,8 @@ also cut a flit on the PHY port between its two beats, and the PHY must
 discard such a half flit. An AXI reset drops a response that is still
 owed, so reset the AXI master or its interconnect port at the same time.
 
-In ``scan_mode`` the reset pins drive the domain resets directly.
+The reset pins pass the synchronizers in test mode too, so a reset
+acts three clock cycles after the pin.
 
 Power
 -----

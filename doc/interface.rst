@@ -148,8 +148,7 @@ Ports
      - in
      - 1
      -
-     - Test mode: opens every clock gate and hands the resets to the pins;
-       0 in functional operation
+     - Test mode: opens every clock gate; 0 in functional operation
    * - ``scan_in``
      - in
      - 32

@@ -231,7 +231,8 @@ handshake can therefore happen at the edge before the one at which the
 logic reset first acts, and the ports open one cycle after the logic is
 released. Flops
 that need a reset take it synchronously, because the ASAP7 scan flops have
-no asynchronous reset. In ``scan_mode`` both outputs follow the pin.
+no asynchronous reset. The pin reaches only the first synchronizer stage,
+in every mode, so the tester resets a domain through its synchronizer.
 
 A write whose address and data were both taken before an AXI reset closes
 the ports is still performed, and its response is lost with the reset.

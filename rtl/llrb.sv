@@ -128,7 +128,6 @@ module llrb #(
   llrb_reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .reset_n     (core_rst_n),
-    .scan_mode   (scan_mode),
     .port_reset  (core_port_reset),
     .logic_reset (core_reset)
   );
@@ -136,7 +135,6 @@ module llrb #(
   llrb_reset_sync u_axi_reset_sync (
     .clk         (axi_clk),
     .reset_n     (axi_rst_n),
-    .scan_mode   (scan_mode),
     .port_reset  (axi_port_reset),
     .logic_reset (axi_reset)
   );

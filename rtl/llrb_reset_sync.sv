@@ -3,7 +3,6 @@
 module llrb_reset_sync (
   input  logic clk,
   input  logic reset_n,
-  input  logic scan_mode,
   output logic port_reset,
   output logic logic_reset
 );
@@ -25,9 +24,10 @@ module llrb_reset_sync (
 
   // Cover the logic reset and the cycle before it with the port reset. The
   // port flops take it at the next edge, so the ports close a cycle before
-  // the logic resets and open a cycle after it is released. In scan mode
-  // the pin drives both outputs, so the tester controls every reset.
-  assign port_reset  = scan_mode ? ~reset_n : (sync_stage2_q | logic_reset_q);
-  assign logic_reset = scan_mode ? ~reset_n : logic_reset_q;
+  // the logic resets and open a cycle after it is released. The pin reaches
+  // the first stage only, in test mode too, so it never bypasses the
+  // synchronizer into running logic.
+  assign port_reset  = sync_stage2_q | logic_reset_q;
+  assign logic_reset = logic_reset_q;
 
 endmodule

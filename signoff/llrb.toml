@@ -30,16 +30,37 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "axi_rst_n"]
-modes = ["func"]
 reason = "reset pins are asynchronous; assertion and release both pass a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset pins drive the domain resets directly, under tester control"
 
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_awaddr[0]",
+  "s_axi_awaddr[1]",
+  "s_axi_araddr[0]",
+  "s_axi_araddr[1]",
+  "s_axi_wdata[16]",
+  "s_axi_wdata[17]",
+  "s_axi_wdata[18]",
+  "s_axi_wdata[19]",
+  "s_axi_wdata[20]",
+  "s_axi_wdata[21]",
+  "s_axi_wdata[22]",
+  "s_axi_wdata[23]",
+  "s_axi_wdata[24]",
+  "s_axi_wdata[25]",
+  "s_axi_wdata[26]",
+  "s_axi_wdata[27]",
+  "s_axi_wdata[28]",
+  "s_axi_wdata[29]",
+  "s_axi_wdata[30]",
+  "s_axi_wdata[31]",
+  "s_axi_wstrb[2]",
+  "s_axi_wstrb[3]",
+]
+reason = "no register has writable bits above 15, and registers are word addressed"
