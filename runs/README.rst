@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Setup and hold are the
+worst slack at the slow and fast corners, area is standard-cell area
+without fill, and DRC counts the sign-off deck's markers beyond those of a
+stock block. A dash means the stage was not reached or not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``place_1``, first placement
+     - working tree before ``a9223eb``
+     - placement
+     - -101.2
+     - -1004.8
+     - -
+     - 0
+     - -
+     - 4,776 (synthesis)
+   * - ``place_2``, placement with repair
+     - ``72661b7``
+     - placement
+     - +97.0
+     - 0
+     - -
+     - 0
+     - -
+     - -
+   * - ``a0_signoff_1``, first whole sign-off
+     - ``9f4266b``
+     - routed, GDS, sign-off
+     - +56.9
+     - 0
+     - +5.4
+     - 0
+     - 1,165
+     - 7,925
+   * - ``a0_route_2``, reset synchronizer without test bypass
+     - ``72661b7``
+     - routed, GDS
+     - +27.6
+     - 0
+     - +6.1
+     - 0
+     - -
+     - 7,952
+
+Records
+-------
+
+- ``synth_depth.rst``: first synthesis at each holding-queue depth
+- ``place_1.rst``: the output-mask fan-out at the first placement
+- ``a0_signoff_1.rst``: the first whole sign-off of the routed A0 layout,
+  with its report lines in ``a0_signoff_1.txt``
