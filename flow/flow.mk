@@ -5,6 +5,7 @@ FLOW_REPORTS  := $(FLOW_RESULTS)/reports
 FLOW_LOGS     := $(FLOW_RESULTS)/logs
 FLOW_NETLIST  ?= $(FLOW_RESULTS)/1_synth.v
 FLOW_SDC      := constraints/llrb_func.sdc
+CHECK_SDC     ?= $(FLOW_SDC)
 FLOW_SDC_ALL  := $(FLOW_SDC) constraints/llrb_common.sdc /opt/signoff/sdc.tcl
 FLOW_COMMON   := flow/setup.tcl flow/settings.tcl
 FLOW_ENV      := env FLOW_DIR=flow RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS) \
@@ -12,7 +13,7 @@ FLOW_ENV      := env FLOW_DIR=flow RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORT
 STAGE         := flow/run_stage.sh
 LAYOUT_VIEWER := openroad -exit -no_init
 
-.PHONY: check-floorplan cts finish gds eco final
+.PHONY: check-floorplan check-constraints check-constraints-selftest cts finish gds eco final
 
 # Floorplan, grid and scan flops
 floorplan: synth
@@ -127,3 +128,21 @@ check-floorplan: place
 	  $(PNR) flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -v '^read \|^\[INFO\|^generated-by' $(FLOW_LOGS)/check_floorplan.log | tee $(FLOW_REPORTS)/check_floorplan.txt; \
 	  exit $$status
+
+# Fail on an untimed endpoint or a constraint that matches nothing
+check-constraints: place
+	@env FLOW_DIR=flow RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS) NETLIST=$(FLOW_NETLIST) SDC=$(CHECK_SDC) \
+	  CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_REPORT=$(FLOW_REPORTS)/check_setup.txt \
+	  $(PNR) flow/check_constraints.tcl > $(FLOW_LOGS)/check_constraints.log 2>&1; status=$$?; \
+	  grep -E '^(read|FAIL|CONSTRAINT)' $(FLOW_LOGS)/check_constraints.log; \
+	  if grep -iE 'not found|matched no|no objects' $(FLOW_LOGS)/check_constraints.log; then \
+	    echo "CONSTRAINT CHECK FAILED: a constraint matches nothing"; status=1; fi; \
+	  exit $$status
+
+# See the constraint check fail on constraints with a gap
+check-constraints-selftest: place
+	@if $(MAKE) --no-print-directory check-constraints CHECK_SDC=tests/cases/constraints_gap.sdc; then \
+	  echo "constraint check passed a bad input"; exit 1; \
+	else \
+	  echo "constraint check failed on the bad input, as it should"; \
+	fi
