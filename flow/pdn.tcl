@@ -22,7 +22,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 -
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$top_pitch / 2 - 2.0}] -pitch $top_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Strap the macros on M5 only, so that M6 and M7 stay free for the buses over
