@@ -280,7 +280,7 @@ proc scan_loads {net} {
         set master_name [[$inst getMaster] getName]
         if {[[$pin getMTerm] getName] eq "SI"} {
           lappend found $pin
-        } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
           set output [$inst getFirstOutput]
           if {$output ne "NULL" && [$output getNet] ne "NULL"} {
             lappend next [$output getNet]
