@@ -45,6 +45,15 @@ stock block. A dash means the stage was not reached or not measured.
      - 0
      - 1,165
      - 7,925
+   * - ``a0_route_3``, via stacks capped at eight rows
+     - ``83ec5d6``
+     - routed, GDS, ``--only drc``
+     - -
+     - 0
+     - -
+     - 0
+     - 380
+     - -
    * - ``a0_route_2``, reset synchronizer without test bypass
      - ``72661b7``
      - routed, GDS

@@ -38,8 +38,11 @@ placement, grid, power and the port budgets passed.
        stage only
    * - drc
      - M4.S.2 (404), M6.W.2 (630), V7.M7.EN.1 (131)
-     - shapes of the grid's via stacks and at the macro row edge
-     - open
+     - the M5 to M8 via stacks filled the 1.6 um M8 straps, drawing M6
+       landings of 1.5 um and V7 rows past the M7 ends; the M4 gaps lie
+       inside the SRAM abstract between its pins and its own supply strap
+     - stacks capped at eight rows (commit ``83ec5d6``): M6.W.2 and
+       V7.M7.EN.1 none, M4.S.2 380 by ``--only drc``; M4.S.2 open
    * - record
      - no row in ``runs/signoff.csv``
      - first run
