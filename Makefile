@@ -21,9 +21,13 @@ check-bumps: place
 
 # Run the whole sign-off, then the project's own scripts, which read its
 # parasitics. The scripts run even when the sign-off fails, so every miss shows.
+# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that
+# moves the main figures
+SIGNOFF_ARGS ?=
+
 signoff: final check-bumps
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 

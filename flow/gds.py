@@ -21,9 +21,10 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
-# Build every cell from its LEF first, so that the macros, which have no
-# layout in the kit, keep their pins and outline
-options.lefdef_config.macro_resolution_mode = 1
+# The SRAM macros have no layout in the kit. Their cells stay empty, as in
+# the stock flow, so that the checks take them as black boxes drawn from
+# their LEF pins; the LEF pin shapes in the GDS put the abstract's own 24 nm
+# gaps between its pins and its M4 supply straps (M4.S.2) into the top
 layout = db.Layout()
 layout.read(def_path, options)
 top = layout.top_cell()
