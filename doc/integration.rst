@@ -2,8 +2,8 @@ Ammer-LLRB integration notes
 ============================
 
 Ammer-LLRB is delivered as a hard block, ``llrb``, with its GDS, LEF,
-Liberty, netlist, SPEF and SDC. At the planned size the die is about
-290 x 190 um, and the outline is fixed at RTL freeze. The block uses every
+Liberty, netlist, SPEF and SDC. The die is 284.742 x 190.350 um, fixed at
+RTL freeze and kept by the B0 respin. The block uses every
 layer up to M9, M1 to M7 for signals and M8 and M9 for its grid, so no chip
 signal can be routed over it. The ports and registers are specified in
 ``doc/interface.rst``.

@@ -346,7 +346,12 @@ cell within 30 um of a tap, which sets the channel width. The core width
 follows from the synthesized area at 54% utilization (cells, taps and
 macros over the core), and the floorplan script computes it again from the
 netlist. An aspect of 1.6 to 1 would need about 7,400 um2 of cells and
-taps. The outline joins the specification's limits at RTL freeze.
+taps.
+
+The outline is fixed at RTL freeze. The floorplan of the frozen RTL has a
+core of 280.422 x 186.030 um (689 rows, 5,441 um2 of cells at synthesis)
+and a die of 284.742 x 190.350 um, an aspect of 1.50 to 1. The B0 respin
+keeps it.
 
 Any vertical cut through the macro block is crossed by 1,024 data wires,
 the remaining write bus and the output bus, plus about 40 control wires.
@@ -451,6 +456,16 @@ flit every four cycles. Depths 2 and 3 take one every two cycles.
 
 The idle budget is at risk from the clock tree above the gates, which
 still toggles in idle. It is measured from the first routed database.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``72661b7``, the last change to ``rtl/``. At
+that point every testbench run passes on the RTL and on the synthesized
+and routed netlists, and the runs reach every RTL line and branch. Later
+changes to ``rtl/`` need a reason from a report, a review or a failing
+test, and the B0 changes go into ``eco/`` as a patch. The README gives
+the figures and the run that measured them.
 
 B0 respin
 ---------
