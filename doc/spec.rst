@@ -515,3 +515,13 @@ Known weaknesses
   the replay timers expire and the link retrains.
 - In B0 a genuine second selective NAK for a flit whose replay was lost
   matches the record and is dropped. The replay timer recovers it.
+- The sequence number stored in both words is covered by parity but never
+  read back. A replay that reads the wrong address returns another flit
+  with good parity, and nothing flags it. For the same reason a wrong
+  number in the field, such as one written for beat 1 after a gap between
+  the beats, shows at no port, and the mutant check keeps it as a
+  survivor.
+- A fault that lets the payload and holding-queue data registers clock
+  on a NOP's beat 1, such as a lost ``open_nop_q``, changes only the idle
+  power. No testbench run catches it, and the mutant check keeps it as a
+  survivor.
