@@ -122,6 +122,45 @@ final: gds eco
 	  -- env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow IMAGE_DEF=$(FLOW_RESULTS)/final.def \
 	     IMAGE_PNG=$(FLOW_REPORTS)/final.png $(LAYOUT_VIEWER) flow/image.tcl
 
+# Hand-off views of the routed block, one session a corner
+HANDOFF         := $(FLOW_RESULTS)/handoff
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_ENV      = $(FLOW_ENV) HANDOFF=$(HANDOFF)
+
+.PHONY: handoff
+
+handoff: final
+	@$(STAGE) handoff_gds -i $(FLOW_RESULTS)/final.gds -o $(HANDOFF)/llrb.gds \
+	  -- cp $(FLOW_RESULTS)/final.gds $(HANDOFF)/llrb.gds
+	@$(STAGE) handoff_netlist -i $(FLOW_RESULTS)/final.v -o $(HANDOFF)/llrb.v \
+	  -- cp $(FLOW_RESULTS)/final.v $(HANDOFF)/llrb.v
+	@$(STAGE) handoff_abstract -l $(HANDOFF)/logs/abstract.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/final.odb flow/handoff.tcl $(FLOW_COMMON)) \
+	  -o $(HANDOFF)/llrb.lef \
+	  -- $(HANDOFF_ENV) HANDOFF_STEP=abstract $(PNR) flow/handoff.tcl
+	@$(STAGE) handoff_func -l $(HANDOFF)/logs/func.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/final.odb $(FLOW_SDC_ALL) flow/handoff.tcl $(FLOW_COMMON)) \
+	  -o $(HANDOFF)/llrb_func.sdc -o $(HANDOFF)/llrb_func_model.sdc \
+	  -- $(HANDOFF_ENV) HANDOFF_STEP=func $(PNR) flow/handoff.tcl
+	@$(STAGE) handoff_shift -l $(HANDOFF)/logs/shift.log \
+	  $(addprefix -i ,$(FLOW_RESULTS)/final.odb constraints/llrb_shift.sdc $(filter-out $(FLOW_SDC),$(FLOW_SDC_ALL)) flow/handoff.tcl $(FLOW_COMMON)) \
+	  -o $(HANDOFF)/llrb_shift.sdc \
+	  -- $(HANDOFF_ENV) SDC=constraints/llrb_shift.sdc HANDOFF_STEP=shift $(PNR) flow/handoff.tcl
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(STAGE) handoff_$$corner -l $(HANDOFF)/logs/$$corner.log \
+	    $(addprefix -i ,$(FLOW_RESULTS)/final.odb $(HANDOFF)/llrb_func_model.sdc flow/handoff.tcl $(FLOW_COMMON)) \
+	    -o $(HANDOFF)/llrb_$$corner.lib -o $(HANDOFF)/llrb_$$corner.spef \
+	    -- $(HANDOFF_ENV) HANDOFF_STEP=$$corner $(PNR) flow/handoff.tcl || exit 1; \
+	  grep -h '^handoff: .* slack' $(HANDOFF)/logs/$$corner.log || true; \
+	done
+	@$(STAGE) handoff_check -l $(HANDOFF)/logs/check.log \
+	  $(addprefix -i ,$(foreach view,llrb.gds llrb.v llrb.lef llrb_func.sdc llrb_func_model.sdc llrb_shift.sdc \
+	    $(foreach corner,$(HANDOFF_CORNERS),llrb_$(corner).lib llrb_$(corner).spef),$(HANDOFF)/$(view)) \
+	    flow/check_handoff.tcl flow/settings.tcl) \
+	  -o $(HANDOFF)/check.txt \
+	  -- env FLOW_DIR=flow HANDOFF=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(PNR) flow/check_handoff.tcl
+	@cat $(HANDOFF)/check.txt
+
 # Hold the placed design and the settings to the floorplan and scan targets
 check-floorplan: place
 	@env FLOW_DIR=flow CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_NETLIST=$(FLOW_NETLIST) \
