@@ -135,3 +135,74 @@ clock gate. ``scan_in[31:0]`` and ``scan_out[31:0]`` serve 32 chains of at
 most 500 flops, chains 0 to 30 on ``core_clk`` and chain 31 on
 ``axi_clk``. The reset synchronizer flops are on no chain. Capture is not
 timed at speed. The chain order is in the hand-off netlist.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/llrb/handoff/`` from the
+routed and repaired database of ``make final``. Each view is written in a
+session of its own, and a Liberty model and its SPEF file are written in a
+session that has only their corner loaded. With several corners in one
+session, the fast model would take the slow clock-to-output delays and
+hide hold misses at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents
+   * - ``llrb.gds``
+     - Layout of the block, a copy of ``build/llrb/final.gds``. The
+       ``fakeram_256x128`` cells are empty, because the kit has no layout
+       for the macro, so you must merge the macro layout at the top.
+   * - ``llrb.v``
+     - Netlist of the routed block with its scan chains, a copy of
+       ``build/llrb/final.v``. It has no supply ports.
+   * - ``llrb.lef``
+     - Abstract with the 2,246 signal pins, ``VDD`` and ``VSS`` on the M9
+       straps, and an obstruction over the whole outline on every layer
+       from M1 to M9.
+   * - ``llrb_slow.lib``, ``llrb_typical.lib``, ``llrb_fast.lib``
+     - Timing models of the functional mode at SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C), timed on the extracted wires
+       with propagated clocks.
+   * - ``llrb_slow.spef``, ``llrb_typical.spef``, ``llrb_fast.spef``
+     - Parasitics of every signal net with coupling capacitance, extracted
+       with the extraction rules of the ASAP7 platform.
+   * - ``llrb_func.sdc``, ``llrb_shift.sdc``
+     - Constraints of the functional and the scan shift mode, written out
+       after the project's constraints were read on the extracted wires.
+   * - ``llrb_func_model.sdc``
+     - The functional constraints without their ``set_driving_cell``
+       lines, from which the timing models are written, so that no
+       driving cell on the clock port is counted into every arc.
+   * - ``check.txt``
+     - Sizes and pin counts from the check of the views.
+
+The platform's extraction rules hold one process model, so the three SPEF
+files carry the same resistances and capacitances. A file is kept for each
+corner so that each corner's timing reads its own.
+
+The timing models contain the derates of the functional mode (5% on cells
+and nets, 10% on the macros). Apply no further derate to the ``llrb`` cell
+at the top. Because the macros have a typical view only, the SS and FF
+figures of paths through a macro are estimates. The models leave out the
+false paths to ``scan_out`` and have clock-to-output arcs to those pins, so
+keep the false path to ``scan_out`` at the top.
+
+The port budgets in the SDC files refer to a register clock pin of the
+netlist (``-reference_pin``), chosen nearest the mean clock arrival over
+the three corners. These files therefore time the block from ``llrb.v``
+and its SPEF, not from a Liberty model.
+
+The input hold of the block relies on the delay of the chip-side driver.
+Timed with ideal drivers and no delay outside the pins, ``arb_data[925]``
+misses hold at SS by 11.7 ps, and the hold arcs of the models carry this
+need to the top.
+
+The check at the end of ``make handoff`` fails unless every file is present
+and not empty, the abstract and each model read back with the port
+names of the netlist, each SPEF file ends with its last net, and each SDC
+file is complete and creates both clocks. An SDC file cut at the end of a
+line after its clocks still passes the check.
