@@ -469,8 +469,10 @@ B0 stepping
 The B0 stepping changes two things and nothing else at the ports.
 
 - A selective NAK whose sequence number equals ``LAST_SELECTIVE`` while its
-  valid bit is set is dropped rather than queued. It is not counted in
-  ``DROPPED``.
+  valid bit is set is dropped rather than queued. It is counted in
+  ``SELECTIVE_NAKS`` as before, but not in ``DROPPED``, and it does not
+  set ``STATUS`` bit 2, even when the queue is full. The record and the
+  queue are left as they were.
 - ``STATUS`` bit 5 is a sticky full-buffer stall bit. It is set in every
   ``core_clk`` cycle in which a full buffer holds off a new flit (the same
   condition that ``FULL_STALLS`` counts), and is cleared by writing 1 to it.
