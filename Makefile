@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include signoff/scripts.mk
+include eco/eco.mk
 
 # Compare the committed bump list with the one the grid stage wrote
 check-bumps: place

@@ -294,10 +294,13 @@ The clusters are placed at 3% of the placed instances, taps included and
 fill left out. At about 31,000 cells and 9,600 taps this is about 1,200
 spare cells in 120 clusters, on a grid of about 16 um against the 40 um
 bound. The tree, hold and repair buffers add about 3,600 cells later,
-which leaves about 2.7% against the 2% required. Twelve extra clusters
-lie beside the selective-queue logic in the central channel and three
-beside ``llrb_csr``, for the B0 changes. The share and the distance to
-every flop are measured on the routed database.
+which leaves about 2.7% against the 2% required. Six extra clusters lie
+around the middle of the scheduler in the central channel and three
+around ``llrb_csr``, for the B0 changes. The share and the distance to
+every flop are measured on the routed database. The A0 layout has 1,305
+spare cells in 145 clusters, 2.43% of its 53,640 instances without fill,
+and the farthest flop is 33.3 um from a cluster's centre (final layout
+report of commit ``bb8c9c9``).
 
 Floorplan
 ---------
