@@ -18,7 +18,8 @@ fi
 echo "eqcheck: proving $netlist"
 
 # Work in the real folder, since eqcheck refuses paths through links
-work=$(realpath -m "$build/eqcheck")
+work=$(realpath -m "${EQ_WORK:-$build/eqcheck}")
+stages=${EQ_STAGES:-$build/synth/stages}
 rm -rf "$work"
 mkdir -p "$work/in"
 libs=$(realpath "$build/lib")
@@ -35,8 +36,8 @@ python3 tools/remove_ports.py --top llrb --port scan_out "$netlist" "$work/in/ne
 
 # Copy the synthesis stages as hints
 hints=""
-if [ -f "$build/synth/stages/ladder.txt" ]; then
-  cp -r "$build/synth/stages" "$work/in/stages"
+if [ -f "$stages/ladder.txt" ]; then
+  cp -r "$stages" "$work/in/stages"
   hints="'in/stages'"
 fi
 

@@ -49,3 +49,25 @@ eqcheck: place
 
 # Simulation of a file list in four states, cell specify blocks off
 SIM_FILELIST := $(SIM_TOOL) sim -nospecify --top {top} -f {sources}
+
+# B0 synthesis of the patched RTL, which the sign-off's equivalence check
+# takes as the reference of the B0 layout
+B0_SYNTH_NETLIST := $(BUILD)/b0/1_synth.v
+B0_SYNTH_LOG     := $(BUILD)/b0/1_synth.log
+B0_SOURCES        = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/b0/design.json)
+
+b0-synth: b0-rtl $(SYNTH_LIB_DIR)/unpacked.txt
+	flow/run_stage.sh b0_synth -o $(B0_SYNTH_NETLIST) -o $(B0_SYNTH_LOG) \
+	  $$(for file in $(BUILD)/b0/design.json $(B0_SOURCES); do echo "-i $$file"; done) \
+	  $(addprefix -i ,$(sort $(wildcard constraints/*.sdc)) tools/synth.tcl tools/sources.tcl /opt/signoff/sdc.tcl) \
+	  -l $(BUILD)/b0/synth.log -- \
+	  env SYNTH_VERSION="$$($(SYNTH_TOOL) --version)" $(SYNTH_TOOL) tools/synth.tcl \
+	  netlist=$(B0_SYNTH_NETLIST) log=$(B0_SYNTH_LOG) reports=$(BUILD)/b0/synth libs=$(SYNTH_LIB_DIR) \
+	  sources="$(B0_SOURCES)"
+
+# Equivalence of the B0 layout's netlist with the patched RTL
+b0-eqcheck: b0-eco $(SYNTH_LIB_DIR)/unpacked.txt
+	BUILD=$(BUILD) THREADS=$(THREADS) EQ_WORK=$(BUILD)/b0/eqcheck SOURCES="$(B0_SOURCES)" \
+	  tools/eqcheck.sh $(BUILD)/b0/final.v
+
+.PHONY: b0-synth b0-eqcheck
