@@ -64,6 +64,16 @@ stock block. A dash means the stage was not reached or not measured.
      - -
      - 7,952
 
+   * - ``a0_signoff_2``, second whole sign-off, macros as black boxes
+     - ``bb8c9c9``
+     - routed, GDS, sign-off
+     - +29.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,988
+
 Records
 -------
 
@@ -71,3 +81,8 @@ Records
 - ``place_1.rst``: the output-mask fan-out at the first placement
 - ``a0_signoff_1.rst``: the first whole sign-off of the routed A0 layout,
   with its report lines in ``a0_signoff_1.txt``
+- ``a0_signoff_2.rst``: the second whole sign-off, with the DRC fix for the
+  SRAM abstract, coverage, mutants and the project's scripts on the routed
+  layout, with its report lines in ``a0_signoff_2.txt``
+- ``signoff.csv``: the main figures of ``a0_signoff_2``, written by the
+  sign-off's ``--record``
