@@ -161,6 +161,25 @@ handoff: final
 	  -- env FLOW_DIR=flow HANDOFF=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(PNR) flow/check_handoff.tcl
 	@cat $(HANDOFF)/check.txt
 
+# Show the view check failing on a cut LEF and an empty SPEF, with the other
+# views linked from the real hand-off
+HANDOFF_SELFTEST := $(HANDOFF)/selftest
+
+.PHONY: handoff-selftest
+
+handoff-selftest: handoff
+	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
+	@for view in $(HANDOFF)/llrb*.*; do ln -s $$(realpath $$view) $(HANDOFF_SELFTEST)/$$(basename $$view); done
+	@rm $(HANDOFF_SELFTEST)/llrb.lef $(HANDOFF_SELFTEST)/llrb_fast.spef
+	@head -c 180000 $(HANDOFF)/llrb.lef > $(HANDOFF_SELFTEST)/llrb.lef
+	@: > $(HANDOFF_SELFTEST)/llrb_fast.spef
+	@if env FLOW_DIR=flow HANDOFF=$(HANDOFF_SELFTEST) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(PNR) flow/check_handoff.tcl \
+	    > $(HANDOFF_SELFTEST)/check.log 2>&1; then \
+	  echo "handoff-selftest: the check passed a cut LEF and an empty SPEF"; exit 1; \
+	fi
+	@grep 'CHECK FAILED' $(HANDOFF_SELFTEST)/check.log
+	@echo "handoff-selftest: the check fails on a cut LEF and an empty SPEF, as it should"
+
 # Hold the placed design and the settings to the floorplan and scan targets
 check-floorplan: place
 	@env FLOW_DIR=flow CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_NETLIST=$(FLOW_NETLIST) \
