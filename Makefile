@@ -20,13 +20,14 @@ include eco/eco.mk
 check-bumps: place
 	tail -n +2 signoff/$(TOP)_bumps.toml | diff - $(BUILD)/$(TOP)/reports/bumps.toml
 
-# Run the whole sign-off, then the project's own scripts, which read its
-# parasitics. The scripts run even when the sign-off fails, so every miss shows.
+# Build the hand-off views, run the whole sign-off, then the project's own
+# scripts, which read its parasitics. The scripts run even when the sign-off
+# fails, so every miss shows.
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that
 # moves the main figures
 SIGNOFF_ARGS ?=
 
-signoff: final check-bumps
+signoff: final handoff check-bumps
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \

@@ -86,3 +86,7 @@ Records
   layout, with its report lines in ``a0_signoff_2.txt``
 - ``signoff.csv``: the main figures of ``a0_signoff_2``, written by the
   sign-off's ``--record``
+- ``llrb_a0_spares.txt``: the A0 spare-cell map, every cluster with its
+  cells, masters and places, a copy of ``reports/spares.txt`` that the
+  finishing stage (``flow/finish.tcl``) writes, from the layout of commit
+  ``bb8c9c9``
