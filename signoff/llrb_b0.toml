@@ -28,3 +28,24 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Faults of the B0 changes, planted in the built RTL copy
+[[fault]]
+name = "b0_repeat_ignores_valid"
+build = "python3 tests/faults/plant.py b0_repeat_ignores_valid"
+fails = "bench"
+
+[[fault]]
+name = "b0_repeat_counted_dropped"
+build = "python3 tests/faults/plant.py b0_repeat_counted_dropped"
+fails = "bench"
+
+[[fault]]
+name = "b0_sticky_cleared_by_any_write"
+build = "python3 tests/faults/plant.py b0_sticky_cleared_by_any_write"
+fails = "bench"
+
+[[fault]]
+name = "b0_sticky_wrong_event"
+build = "python3 tests/faults/plant.py b0_sticky_wrong_event"
+fails = "bench"

@@ -1,0 +1,41 @@
+"""Plant one deliberate test bug in the built B0 RTL copy."""
+
+import sys
+from pathlib import Path
+
+# Each fault replaces one line of the patched RTL in build/b0/rtl
+FAULTS = {
+    "b0_repeat_ignores_valid": (
+        "llrb_header_decoder.sv",
+        "assign repeated = last_selective_valid & header_seq == last_selective_seq;",
+        "assign repeated = header_seq == last_selective_seq;",
+    ),
+    "b0_repeat_counted_dropped": (
+        "llrb_header_decoder.sv",
+        "drop_q            <= is_selective & ~held_sent;",
+        "drop_q            <= is_selective & (~held_sent | repeated);",
+    ),
+    "b0_sticky_cleared_by_any_write": (
+        "llrb_csr.sv",
+        "(status_q & ~({6{status_write_q}} & write_data_q[5:0]))",
+        "(status_q & ~({6{status_write_q}} & {1'b1, write_data_q[4:0]}))",
+    ),
+    "b0_sticky_wrong_event": (
+        "llrb_csr.sv",
+        "status_q <= {count_event_q[6], status_event_q}",
+        "status_q <= {count_event_q[5], status_event_q}",
+    ),
+}
+
+name = sys.argv[1]
+if name not in FAULTS:
+    sys.exit(f"plant: no fault {name}; known: {', '.join(FAULTS)}")
+file_name, old, new = FAULTS[name]
+
+# Work on the relative path, so that a copy of the project changes its own build
+path = Path("build/b0/rtl") / file_name
+text = path.read_text()
+if text.count(old) != 1:
+    sys.exit(f"plant: {path} holds '{old}' {text.count(old)} times, not once")
+path.write_text(text.replace(old, new))
+print(f"plant: {name}: {path}: '{old}' -> '{new}'")
