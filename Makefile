@@ -6,7 +6,7 @@ THREADS  ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all model bench synth floorplan place route signoff check-bumps ci clean
+.PHONY: all model bench synth floorplan place route signoff signoff-b0 check-bumps ci clean
 
 all: place
 
@@ -20,9 +20,9 @@ include eco/eco.mk
 check-bumps: place
 	tail -n +2 signoff/$(TOP)_bumps.toml | diff - $(BUILD)/$(TOP)/reports/bumps.toml
 
-# Build the hand-off views, run the whole sign-off, then the project's own
-# scripts, which read its parasitics. The scripts run even when the sign-off
-# fails, so every miss shows.
+# Build the hand-off views, run the whole sign-off, the project's own scripts,
+# which read its parasitics, and then the B0 respin with its sign-off. Each
+# part runs even when an earlier one fails, so every miss shows.
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that
 # moves the main figures
 SIGNOFF_ARGS ?=
@@ -31,7 +31,12 @@ signoff: final handoff check-bumps
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
+	$(MAKE) signoff-b0 || status=1; \
 	exit $$status
 
+# Build the B0 respin on the A0 layout, prove it and run its sign-off
+signoff-b0: b0 b0-synth b0-eqcheck
+	signoff run signoff/$(TOP)_b0.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
 clean:
-	rm -rf $(BUILD)/$(TOP) $(BUILD)/model
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/b0 $(BUILD)/model

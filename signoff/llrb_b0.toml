@@ -8,7 +8,7 @@ def = "build/b0/final.def"
 gds = "build/b0/final.gds"
 
 [frozen]
-start = "build/llrb/final.odb"
+start = "build/llrb/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "B0 rewires spare cells and tie-offs in metal only; no base cell is added, moved or resized"
 
