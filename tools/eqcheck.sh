@@ -19,7 +19,7 @@ echo "eqcheck: proving $netlist"
 
 # Work in the real folder, since eqcheck refuses paths through links
 work=$(realpath -m "${EQ_WORK:-$build/eqcheck}")
-stages=${EQ_STAGES:-$build/synth/stages}
+stages=${EQ_STAGES-$build/synth/stages}
 rm -rf "$work"
 mkdir -p "$work/in"
 libs=$(realpath "$build/lib")
@@ -34,9 +34,9 @@ grep -Ev '^(wire|memory|module|file|box) ' "$work/in/ref.v.found" || true
 # Copy the netlist without the scan outputs
 python3 tools/remove_ports.py --top llrb --port scan_out "$netlist" "$work/in/net.v"
 
-# Copy the synthesis stages as hints
+# Copy the synthesis stages as hints, unless EQ_STAGES is set empty
 hints=""
-if [ -f "$stages/ladder.txt" ]; then
+if [ -n "$stages" ] && [ -f "$stages/ladder.txt" ]; then
   cp -r "$stages" "$work/in/stages"
   hints="'in/stages'"
 fi

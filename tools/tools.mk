@@ -66,8 +66,10 @@ b0-synth: b0-rtl $(SYNTH_LIB_DIR)/unpacked.txt
 	  sources="$(B0_SOURCES)"
 
 # Equivalence of the B0 layout's netlist with the patched RTL
+# The A0 synthesis stages are no hints here: with them the search found no
+# relation between the registers and ended without an answer.
 b0-eqcheck: b0-eco $(SYNTH_LIB_DIR)/unpacked.txt
-	BUILD=$(BUILD) THREADS=$(THREADS) EQ_WORK=$(BUILD)/b0/eqcheck SOURCES="$(B0_SOURCES)" \
+	BUILD=$(BUILD) THREADS=$(THREADS) EQ_WORK=$(BUILD)/b0/eqcheck EQ_STAGES= SOURCES="$(B0_SOURCES)" \
 	  tools/eqcheck.sh $(BUILD)/b0/final.v
 
 .PHONY: b0-synth b0-eqcheck
