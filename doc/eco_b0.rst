@@ -214,10 +214,10 @@ Change 2 takes 6 gates and one spare flop against the limit of 30, all from
 one cluster, with its ``xor2`` and ``flop0`` left spare.
 
 In the patched RTL the flop is ``u_csr.status_q[5]``. The equivalence check
-pairs registers by behaviour, so it needs no renaming. The B0 sign-off
-follows registers by name for its RTL check, so the ECO script should give
-``spare_13_flop1`` the register name of the B0 netlist, or the B0
-configuration should list it. Neither has been tried yet.
+pairs registers by behaviour, so it needs no renaming. The ECO script keeps
+the name ``spare_13_flop1``. Given the register's name instead
+(``B0_FLOP_NAME``), the flop counts in the frozen check as one cell removed
+and one added, and ``placement`` and ``clock_tree`` fail there.
 
 Timing
 ------
@@ -251,8 +251,73 @@ compare tree starts from ``header_seq``, which settles about 400 ps before
 the A0 next state, so its seven levels leave more slack than the A0 path.
 The XOR2 inputs add a little load to the ``header_seq`` nets, which costs
 the other compare-stage endpoints up to 6 ps. Change 2 has over 400 ps of
-slack on every path. Hold at the fast corner has not been checked for
-either change.
+slack on every path.
+
+The ECO script times the routed B0 database with extracted wires at every
+corner and stops, leaving no views, on a setup or hold miss. After routing,
+the worst slack of the block is unchanged, and the push path keeps 112.4 ps
+of setup slack, close to the estimate. ``rdata_q[5]`` loses most of its
+hold slack to the shorter path through the AO22 and still keeps 14.1 ps.
+
+========================  ==================  ==================
+Endpoint                  A0, setup and hold  B0, setup and hold
+========================  ==================  ==================
+Block, SS                 28.1 ps, 14.3 ps    28.1 ps, 14.3 ps
+Block, FF                 229.3 ps, 10.1 ps   229.3 ps, 10.1 ps
+Block, TT                 156.3 ps, 14.4 ps   156.3 ps, 14.4 ps
+``push_q`` D              164.2 ps, 55.9 ps   112.4 ps, 66.3 ps
+compare path                                  269.8 ps
+``status_q[5]`` D                             585.4 ps, 54.0 ps
+``rdata_q[5]`` D          485.2 ps, 30.9 ps   483.7 ps, 14.1 ps
+========================  ==================  ==================
+
+Setup is at SS and hold at FF, in the functional session with the shift
+paths added, from ``build/b0/reports/eco_summary.txt``. The sign-off times
+both modes on its own.
+
+The respin
+----------
+
+Run::
+
+   make b0
+
+after ``make final``. The ECO stage (``eco/b0_eco.tcl``) reads the A0
+database and never writes it. It finds every net of the tables above by
+query from register and pin names, never by the generated net names,
+which change whenever A0 is rebuilt, and it stops if a query does not find
+exactly one net. It clears the dont-touch mark on the cells and tie nets
+that it uses only, makes the connections, and routes the changed nets
+incrementally. No cell is added, removed, moved or resized.
+
+========================  ======================================================
+Result                    Value
+========================  ======================================================
+Change 1                  21 gates: 10 XOR2, 7 NAND2, 3 NOR2, 1 AO22
+Change 2                  6 gates and one spare flop, all from cluster 13
+Nets                      27 new, 40 A0 and tie nets rewired, 70 with wires
+                          unlike A0, 3 of them neighbours that the router moved
+Cells                     0 added, removed, moved or resized
+DRC after routing         0 from the router, 0 from the check of the whole block
+Antennas, wiring          0, 0
+========================  ======================================================
+
+``make b0-gds`` streams ``build/b0/final.gds`` with the A0 merge script.
+``make b0-xor`` compares every layer of the A0 and B0 GDS flat
+(``eco/layer_xor.py``) and fails where a layer below M1 differs, V0
+included. The B0 respin differs on M2 to M7 and V1 to V6 only, by 2.3 to
+7.3 um2 a metal layer, and every layer from the wells to M1, as well as M8,
+M9 and every pin and label layer, is the same. ``make b0-xor-selftest``
+shows the XOR passing a change of metal and failing an added active shape
+and an added V0 cut, on small layouts that it writes at run time.
+
+``make b0-eqcheck`` proves ``build/b0/final.v`` equal to the patched RTL,
+with ``scan_en`` and ``scan_mode`` held at 0. ``make signoff-b0`` runs the
+B0 sign-off with ``signoff/llrb_b0.toml``, which includes the A0 limits,
+reads the B0 RTL and testbench from ``build/b0/``, freezes ports, clock
+tree, placement, base layers, pins and outline against the A0 DEF, sets
+goals of no cell added, removed, resized or moved, and plants four faults
+of the two changes that the B0 testbench must catch.
 
 Checks of the patched RTL
 -------------------------
@@ -319,14 +384,12 @@ database, route them and prove its own netlist.
 Open points
 -----------
 
-- The specification places twelve extra spare clusters beside the
-  selective queue, while the flow places six (``spare_extra`` in
-  ``flow/settings.tcl``). Change 1 therefore also takes grid clusters 27,
-  40 and 41 and the CSR cluster 143, up to 22 um from ``push_q``.
-- The push path keeps about 105 ps of setup slack by the placement
-  estimate, down from 164 ps in A0. The routed figure is still to come
-  from the ECO run.
-- A repeat that meets a full queue is dropped without setting ``STATUS``
-  bit 2. ``doc/interface.rst`` does not yet say so.
+- The flow places six extra clusters beside the scheduler, so change 1
+  also takes grid clusters 27, 40 and 41 and the CSR cluster 143, up to
+  22 um from ``push_q``.
+- The queries of the ECO script follow the structure of the A0 netlist
+  (the inverters on register outputs, the gate before ``rdata_q[5]``). If
+  A0 is rebuilt they stop with an error rather than take a wrong net, and
+  the plan's net names above change.
 - In B0 a genuine second request for a flit whose replay was lost on the
   link matches the record and is dropped. The replay timer recovers it.
