@@ -74,6 +74,16 @@ stock block. A dash means the stage was not reached or not measured.
      - 0
      - 7,988
 
+   * - ``a0_signoff_3``, A0 sign-off, SIGNOFF PASS
+     - ``7e519db``
+     - routed, GDS, sign-off
+     - +29.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,988
+
 Records
 -------
 
@@ -84,6 +94,8 @@ Records
 - ``a0_signoff_2.rst``: the second whole sign-off, with the DRC fix for the
   SRAM abstract, coverage, mutants and the project's scripts on the routed
   layout, with its report lines in ``a0_signoff_2.txt``
+- ``a0_signoff_3.rst``: the A0 sign-off that passed, with its report
+  lines in ``a0_signoff_3.txt``
 - ``signoff.csv``: the main figures of ``a0_signoff_2``, written by the
   sign-off's ``--record``
 - ``llrb_a0_spares.txt``: the A0 spare-cell map, every cluster with its
