@@ -84,6 +84,25 @@ stock block. A dash means the stage was not reached or not measured.
      - 0
      - 7,988
 
+   * - ``b0_signoff_1``, B0 sign-off, record missing
+     - ``d7371c3``
+     - B0 ECO, GDS, sign-off
+     - +31.2
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,988
+   * - ``b0_signoff_2``, B0 sign-off with ``--record``, SIGNOFF PASS
+     - ``d7371c3``
+     - B0 ECO, GDS, sign-off
+     - +31.2
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,988
+
 Records
 -------
 
@@ -96,8 +115,11 @@ Records
   layout, with its report lines in ``a0_signoff_2.txt``
 - ``a0_signoff_3.rst``: the A0 sign-off that passed, with its report
   lines in ``a0_signoff_3.txt``
-- ``signoff.csv``: the main figures of ``a0_signoff_2``, written by the
-  sign-off's ``--record``
+- ``b0_signoff_2.rst``: the B0 sign-off that passed, with the first
+  run's miss, and its report lines in ``b0_signoff_2.txt``
+- ``signoff.csv``: the main figures of ``a0_signoff_2`` (rows ``llrb``)
+  and ``b0_signoff_2`` (rows ``llrb_b0``), written by the sign-off's
+  ``--record``
 - ``llrb_a0_spares.txt``: the A0 spare-cell map, every cluster with its
   cells, masters and places, a copy of ``reports/spares.txt`` that the
   finishing stage (``flow/finish.tcl``) writes, from the layout of commit
