@@ -102,8 +102,10 @@ module llrb_scheduler (
   // Serial-number order: a precedes b when b - a is 1 to 511
   function automatic logic precedes(input logic [9:0] a, input logic [9:0] b);
     logic [9:0] distance;
-    distance = b - a;
-    return distance != 10'd0 & ~distance[9];
+    begin
+      distance = b - a;
+      precedes = (distance != 10'd0) & ~distance[9];
+    end
   endfunction
 
   logic        update;
