@@ -129,6 +129,29 @@ power-groups:
 	echo "power-groups: $$((2 - failed)) of 2 runs add up"; \
 	test $$failed -eq 0
 
+# List the five worst setup paths at SS and hold paths at FF of each mode
+# from the last sign-off of A0 and B0, for the run records
+WORST_PATHS_BUILD := $(BUILD)/worst_paths
+WORST_PATHS       := python3 -B $(SCRIPTS)/worst_paths.py --count 5 --stages 3
+
+.PHONY: worst-paths worst-paths-selftest
+worst-paths:
+	@mkdir -p $(WORST_PATHS_BUILD)
+	@failed=0; \
+	for level in $(TOP) $(TOP)_b0; do for mode in func shift; do \
+	  for check in SS/setup FF/hold; do \
+	    out=$(WORST_PATHS_BUILD)/$${level}_$${mode}_$$(echo $$check | tr / _).txt; \
+	    $(WORST_PATHS) $(BUILD)/signoff/$$level/timing/$$mode/$$check.rpt > $$out || failed=$$((failed + 1)); \
+	    head -n 1 $$out; \
+	  done; done; done; \
+	test $$failed -eq 0
+
+# Give it a report cut off inside a path, which it must refuse
+worst-paths-selftest:
+	@if $(WORST_PATHS) tests/cases/worst_paths_cut.rpt; then \
+	  echo "worst-paths-selftest: FAIL, the cut report was read"; exit 1; \
+	else echo "worst-paths-selftest: PASS, the cut report was refused"; fi
+
 # Run every script on its bad input, which must fail for the reason given
 CASES := tests/cases
 
