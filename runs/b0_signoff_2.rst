@@ -63,5 +63,6 @@ line of the two changes, so those faults stand in for mutants there.
 
 Outside the sign-off, ``make b0-xor`` found no layer below M1 changed
 (``build/b0/reports/layer_xor.txt``: M2 to M7 and V1 to V6 differ by 0.05
-to 7.3 um2 a layer), and ``make b0-eqcheck`` proved the B0 netlist equal
-to the patched RTL (``tools/logs/b0_eqcheck.txt``).
+to 7.3 um2 a layer), and the B0 equivalence target (now ``make
+b0-equivalence``) proved the B0 netlist equal to the patched RTL
+(``tools/logs/b0_equivalence.txt``).
