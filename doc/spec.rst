@@ -317,23 +317,21 @@ Spare cells
 
 Spare cells are placed as clusters after global placement. A cluster holds
 two NAND2, a NOR2, an XOR2, an AOI22, an AO22 with an inverter to serve as a
-mux (the kit has no mux cell), one more inverter, a tie-low cell and one
-SDFH flop on the ``core_clk`` tree and in a core chain. Their inputs are
-tied low. A spare flop clocks on every cycle, so each cluster has one flop
-only. With two, the spare flops took 0.33 mW of the 6.31 mW of idle cell
-power of the first routed layout.
+mux (the kit has no mux cell), one more inverter, a tie-low cell and two
+SDFH flops on the ``core_clk`` tree and in a core chain, as the statement
+of work requires (section Requirements). Their inputs are tied low. A
+spare flop clocks on every cycle, so the spare flops are a fixed share of
+the idle power. The spare-cell script checks each cluster's cells, clock,
+chain and scan enable.
 
 The clusters are placed at 3% of the placed instances, taps included and
 fill left out. At about 31,000 cells and 9,600 taps this is about 1,200
-spare cells in 120 clusters, on a grid of about 16 um against the 40 um
+spare cells in 110 clusters, on a grid of about 17 um against the 40 um
 bound. The tree, hold and repair buffers add about 3,600 cells later,
-which leaves about 2.7% against the 2% required. Six extra clusters lie
+which leaves about 2.6% against the 2% required. Six extra clusters lie
 around the middle of the scheduler in the central channel and three
 around ``llrb_csr``, for the B0 changes. The share and the distance to
-every flop are measured on the routed database. The A0 layout has 1,305
-spare cells in 145 clusters, 2.43% of its 53,640 instances without fill,
-and the farthest flop is 33.3 um from a cluster's centre (final layout
-report of commit ``bb8c9c9``).
+every flop are measured on the routed database.
 
 Floorplan
 ---------

@@ -49,8 +49,6 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
 # Spare cells
 set spare_share 0.03
 set spare_reach 40.0
-# One flop a cluster, because a spare flop clocks on every cycle and two a
-# cluster took 5% of the idle power
 set spare_cells {
   nand2 NAND2x1_ASAP7_75t_R
   nand2_2 NAND2x1_ASAP7_75t_R
@@ -61,6 +59,7 @@ set spare_cells {
   mux_inv INVx1_ASAP7_75t_R
   inv INVx1_ASAP7_75t_R
   flop SDFHx1_ASAP7_75t_L
+  flop_2 SDFHx1_ASAP7_75t_L
 }
 set spare_tie TIELOx1_ASAP7_75t_R
 # Extra clusters around the blocks that the B0 changes touch
