@@ -589,3 +589,11 @@ Known weaknesses
   and masked at the merger. No testbench run catches it, and the mutant
   check keeps it as a survivor. The same holds for any fault that only
   opens a clock gate more often than needed.
+- A screen of 734 one-line changes to the ingress against every testbench
+  run found some that pass all runs: a stall taken from ``ready_q`` in
+  place of the seen grant, and ``ready_seen_q`` or ``taken`` in place of
+  ``data0`` in the full-buffer look-ahead. Whether they equal the design in
+  every reachable state has not been proved. A payload enable taken from
+  ``ready_seen_q``, which drops a held beat's payload, fails only the
+  limits and random runs. Every change found that takes a beat twice or
+  renumbers a flit fails eight or more runs.
