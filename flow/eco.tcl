@@ -21,11 +21,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair the last slew, setup and hold misses
+# Repair the last slew, setup and hold misses. Hold is padded to a wider
+# margin here, because sign-off reads the fast corner about 4 ps worse than
+# this extraction does.
 global_route -start_incremental
 repair_limits
 repair_timing -setup
-repair_hold
+repair_hold $eco_hold_margin
 
 # Pad the hold ends that the repair left with a delay cell before the pin
 set padded 0

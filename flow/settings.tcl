@@ -81,6 +81,7 @@ set clock_cluster_diameter 40
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 24
 set hold_margin 4
+set eco_hold_margin 8
 # The kit's hold cells give two to three times the delay of a BUFx2 for
 # little more area. The repair's cell list bars them with the other weak
 # cells, so they are freed for hold repair alone.

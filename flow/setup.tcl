@@ -74,10 +74,13 @@ proc repair_limits {} {
 }
 
 # Pad hold with the kit's hold cells, and bar them again for other repairs
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::hold_margin
+  }
   set cells [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
   unset_dont_use $cells
-  repair_missed_hold_ends -hold -hold_margin $::hold_margin
+  repair_missed_hold_ends -hold -hold_margin $margin
   set_dont_use $cells
 }
 
