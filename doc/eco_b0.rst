@@ -47,10 +47,10 @@ cluster nearest ``u_csr.status_q[4]``. Where a register has no inverter on
 its ``QN``, a spare ``nand2_2`` gives its true value. The script prints
 the spares and nets that it took in ``build/b0/logs/b0_eco.log``. The
 cluster numbers, net names and slacks in the rest of this document are
-those of the first A0 layout (commit ``bb8c9c9``), which had two flops a
-cluster (``flop0``, ``flop1``) and 145 clusters.
+those of the first A0 layout (commit ``bb8c9c9``), which had 145
+clusters with flops named ``flop0`` and ``flop1``.
 
-The current A0 layout holds 144 spare clusters of nine cells. The last
+The current A0 layout holds 135 spare clusters of eleven cells. The last
 nine clusters lie around the scheduler (six) and the CSR block (three), and
 the others on a grid over the core. Each cell is named ``spare_<cluster>_<role>``, and the map of
 every cluster with its cells and places is written to
@@ -68,6 +68,7 @@ Role          Cell                     Use
 ``mux_inv``   ``INVx1_ASAP7_75t_R``
 ``inv``       ``INVx1_ASAP7_75t_R``
 ``flop``      ``SDFHx1_ASAP7_75t_L``   on a ``core_clk`` leaf and in a core chain
+``flop_2``    ``SDFHx1_ASAP7_75t_L``   the same
 ``tie``       ``TIELOx1_ASAP7_75t_R``  drives ``spare_<cluster>_tie_low``
 ============  =======================  =============================================
 
@@ -219,6 +220,19 @@ Gate                   Cell     Inputs                                          
 The flop stores the bit and gives it inverted on ``QN``, and ``spare_13_inv``
 restores it for the hold term and the read mux. ``spare_13_mux_ao22``
 drives ``_33139_/A2`` in place of ``_17082_``.
+
+Synthesis and repair may build the gate before ``rdata_q[5]`` so that its
+read input carries the complement of bit 5. On the layout of commit
+``2d29f3d`` that gate is a NOR2, and its read input ``_17046_`` is low when
+bit 5 reads 1. The ECO script holds the gate's other inputs at each value
+in turn until the read input alone decides the register's next state, and
+prints which polarity it found. For the complement it uses one AO22,
+``A1`` and ``B1`` on the read input, ``A2`` on the flop's ``QN`` and ``B2``
+on the not-``STATUS`` decode, so the input stays high only while the bit
+is clear or another address is read, and no ``mux_inv`` is needed. The
+first version of the script assumed the true polarity, and on that layout
+the sign-off's ``equiv``, ``rtl`` and ``gatesim`` checks and the project's
+B0 equivalence check all failed on ``rdata_q[5]`` (run ``b0_signoff_3``).
 
 Change 2 takes 6 gates and one spare flop against the limit of 30, all from
 one cluster, with its ``xor2`` and ``flop0`` left spare.
@@ -398,8 +412,11 @@ Open points
   also takes grid clusters 27, 40 and 41 and the CSR cluster 143, up to
   22 um from ``push_q``.
 - The queries of the ECO script follow the structure of the A0 netlist
-  (the inverters on register outputs, the gate before ``rdata_q[5]``). If
-  A0 is rebuilt they stop with an error rather than take a wrong net, and
-  the plan's net names above change.
+  (the inverters on register outputs, the gate before ``rdata_q[5]`` and
+  its polarity). If A0 is rebuilt they stop with an error rather than take
+  a wrong net, and the plan's net names above change. The polarity query
+  was added after a rebuilt A0 showed that a net can be right and its
+  sense wrong, so the equivalence check of the B0 netlist must pass before
+  a B0 layout is used.
 - In B0 a genuine second request for a flit whose replay was lost on the
   link matches the record and is dropped. The replay timer recovers it.

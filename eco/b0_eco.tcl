@@ -127,6 +127,41 @@ if {[llength $read_pins] != 1 || [llength [loads [[lindex $read_pins 0] getNet]]
 set read_pin [lindex $read_pins 0]
 dict set found read_value_5 [$read_pin getNet]
 
+# Find whether the read data bit follows that input or its complement. The
+# gate's other inputs are held at each value in turn until the input alone
+# decides the bit.
+set read_d [sta_pin [$read_flop findITerm D]]
+set read_input [sta_pin $read_pin]
+set other_inputs [lmap iterm [$read_gate getITerms] {
+  expr {[$iterm isInputSignal] && $iterm ne $read_pin && [$iterm getNet] ne "NULL" ? [sta_pin $iterm] : [continue]}
+}]
+set read_polarity {}
+for {set values 0} {$values < (1 << [llength $other_inputs]) && $read_polarity eq ""} {incr values} {
+  set bit 0
+  foreach pin $other_inputs {
+    set_case_analysis [expr {($values >> $bit) & 1}] $pin
+    incr bit
+  }
+  set follows {}
+  foreach value {0 1} {
+    set_case_analysis $value $read_input
+    lappend follows [sta::pin_sim_logic_value $read_d]
+    unset_case_analysis $read_input
+  }
+  foreach pin $other_inputs {
+    unset_case_analysis $pin
+  }
+  if {$follows eq {0 1}} {
+    set read_polarity true
+  } elseif {$follows eq {1 0}} {
+    set read_polarity inverted
+  }
+}
+if {$read_polarity eq ""} {
+  error "ECO: the read data bit 5 follows [$read_gate getName] input [[$read_pin getMTerm] getName] in no case"
+}
+puts "ECO: read data bit 5 is the [expr {$read_polarity eq "true" ? "value" : "complement"}] of [[$read_pin getNet] getName]"
+
 # Find the core reset by what it does. Holding the synchronizer's output at
 # reset must clear the next state of STATUS bits 4 to 0, and a net near them
 # that follows the reset in both values carries it. The reset reaches the
@@ -256,6 +291,14 @@ set gate_lists {
     select_inv mux_inv  {A not_status Y status_select}
     select     mux_ao22 {A1 stall_status A2 status_select B1 read_value_5 B2 read_value_5 Y read_value_5_b0}
   }
+}
+
+# Where the read input carries the complement, keep it low for a set
+# sticky bit at the STATUS address: it stays high only while the flop's QN
+# is high or another address is read.
+if {$read_polarity eq "inverted"} {
+  dict set gate_lists 2 [list {*}[lrange [dict get $gate_lists 2] 0 end-6] \
+    select mux_ao22 {A1 read_value_5 A2 flop_qn B1 read_value_5 B2 not_status Y read_value_5_b0}]
 }
 
 # Place each A0 net at the register it comes from, for choosing spares
