@@ -2,7 +2,7 @@ Ammer-LLRB integration notes
 ============================
 
 Ammer-LLRB is delivered as a hard block, ``llrb``, with its GDS, LEF,
-Liberty, netlist, SPEF and SDC. The die is 284.742 x 190.350 um, fixed at
+Liberty, netlist, SPEF and SDC. The die is 294.030 x 184.410 um, fixed at
 RTL freeze and kept by the B0 respin. The block uses every
 layer up to M9, M1 to M7 for signals and M8 and M9 for its grid, so no chip
 signal can be routed over it. The ports and registers are specified in
@@ -63,8 +63,10 @@ acts three clock cycles after the pin.
 Power
 -----
 
-The block draws about 71 mW at full load, 48 mW of it in the macros, an
-estimate from a typical-only SRAM model. Its supply pins in the LEF are
+The block draws about 140 mW at full load at SS, 98 mW of it in the
+macros and 42 mW in the standard cells (sign-off power check of run
+``a0_signoff_7``). The macro share is an estimate from a typical-only SRAM
+model. Its supply pins in the LEF are
 its M9 straps, 2 um wide, with each rail repeating every 8 um. Place the
 bumps, or the chip grid's connections, on these straps at a pitch of 40 um
 or less for each rail over the whole block, VDD and VSS in a checkerboard.
@@ -213,28 +215,28 @@ arcs, and the reset inputs keep their one-period bound and have no hold
 check.
 
 The timing models are written with ideal drivers at the inputs, because
-their constraints have no ``set_driving_cell``. The input hold of the
-block relies on the delay of the chip-side driver, so a session with ideal
-drivers, such as the one that writes the models, shows hold misses at the
-ARB/MUX inputs at SS. The worst is ``arb_data[925]`` into
-``u_ingress.g_payload[14].bits_q[29]``, and with the driver of the
-project's constraints (``BUFx4_ASAP7_75t_R``) the same path meets hold. The
-hold arcs of the models carry this need to the top, so you must time input
-hold at the top with the real drivers and wires at every corner. If the
-chip drives ``arb_data`` faster than that buffer, add delay on the chip
-side until the hold arcs are met.
+their constraints have no ``set_driving_cell``. The registers behind the
+ARB/MUX and PHY inputs are clocked about 12 ps ahead of the mean clock
+arrival, so the block meets input hold even with ideal drivers. The
+margin is small at TT and FF, and the hold arcs of the models carry it to
+the top, so you must time input hold at the top with the real drivers and
+wires at every corner. If the chip drives an input with no delay at all
+and its clock arrives late at the block, add delay on the chip side until
+the hold arcs are met.
 
 ==============================================  ========  ========
-Worst hold slack at SS                          A0        B0
+Worst slack with ideal input drivers            A0        B0
 ==============================================  ========  ========
-``arb_data[925]``, ideal drivers                -11.7 ps  -11.9 ps
-``arb_data[928]``, ideal drivers                -5.5 ps   -5.7 ps
-``arb_data[925]``, ``BUFx4_ASAP7_75t_R``        +24.0 ps  +23.8 ps
-Whole block, ``BUFx4_ASAP7_75t_R``              +14.3 ps  +14.3 ps
+Hold at SS                                      +9.5 ps   +9.4 ps
+Hold at TT                                      +2.8 ps   +2.8 ps
+Hold at FF                                      +2.1 ps   +2.0 ps
+Setup at SS                                     +34.8 ps  +34.8 ps
 ==============================================  ========  ========
 
-With ideal drivers the worst hold slack is -0.2 ps at TT and +0.8 ps at FF
-for A0, and -0.6 ps and +0.7 ps for B0.
+The figures are those that ``make handoff`` and ``make b0-handoff`` print
+for the layout of commit ``2d29f3d`` and its B0 ECO, in a session of one
+corner each. The first layout, whose input registers had no lead, read
+-11.7 ps of input hold at SS with ideal drivers.
 
 The three SPEF files are the same, because the kit has one process model
 and so one set of extraction rules. Every net carries the same total
@@ -250,7 +252,7 @@ timing models passes through a macro, because every path from an input to
 a macro and from a macro to an output starts or ends at a register. The
 figures that rest on the macro view are therefore the block's internal
 ones, and they are estimates. These are the SS and FF slack of the paths
-into and out of the macros and the 48 mW of macro power. When the memory's
+into and out of the macros and the 98 mW of macro power. When the memory's
 own SS and FF views are available, time the block again from ``llrb.v``
 and its SPEF with them, and redo the power estimate.
 
