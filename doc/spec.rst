@@ -597,3 +597,8 @@ Known weaknesses
   ``ready_seen_q``, which drops a held beat's payload, fails only the
   limits and random runs. Every change found that takes a beat twice or
   renumbers a flit fails eight or more runs.
+- The replay timer does not expire in a slot that holds any acknowledge or
+  NAK, a stale one included, though only an acknowledge or NAK that
+  restarts the timer should win over an expiry. A stream of stale
+  acknowledges therefore delays the replay. No testbench run sends one,
+  and the RTL is unchanged.

@@ -122,12 +122,69 @@ stock block. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 7,604
+   * - ``a0_signoff_5``, readable scheduler compare, SIGNOFF FAIL (pending
+       row); spare-cell script failed (one flop a cluster)
+     - ``ecdcfe8``
+     - routed, GDS, sign-off
+     - +40.7
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 7,604
+   * - ``a0_signoff_6``, two spare flops a cluster, SIGNOFF PASS
+     - ``13aac14``
+     - routed, GDS, sign-off
+     - +3.7
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 7,856
+   * - ``a0_signoff_7``, 8 ps hold margin in the routed ECO, SIGNOFF PASS
+     - ``2d29f3d``
+     - routed, GDS, sign-off
+     - +3.1
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 7,866
+   * - ``b0_signoff_3``, B0 on the layout of ``2d29f3d``, stopped
+       (equiv, rtl, gatesim failed on ``rdata_q[5]``)
+     - ``2d29f3d``
+     - B0 ECO, GDS, sign-off
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+   * - ``b0_signoff_4``, B0 with the read polarity query
+     - ``9b40506``
+     - B0 ECO, GDS, sign-off
+     - +5.6
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 7,866
 
 Records
 -------
 
 - ``a0_signoff_4.rst``: the sign-off of the closure layout and its two
   misses, with its report lines in ``a0_signoff_4.txt``
+- ``a0_signoff_5.rst``: the run that found one spare flop a cluster
+- ``a0_signoff_6.rst``: the two-flop layout and its larger clock tree
+- ``a0_signoff_7.rst``: the A0 sign-off that passed, with its five worst
+  setup and hold paths, and its report lines in ``a0_signoff_7.txt``
+- ``b0_signoff_4.rst``: the B0 sign-off of that layout, with the ECO's
+  read-polarity miss of ``b0_signoff_3``, and its report lines in
+  ``b0_signoff_4.txt``
+- ``release_1.rst``: the clean-checkout release run and the seed draws
+- ``llrb_a0.png``, ``llrb_a0_floorplan.png``: the routed and the floorplan
+  pictures of the layout of ``2d29f3d``
 
 - ``holding_depth.rst``: full throughput at holding-queue depths 1 to 3
 - ``idle_power_groups.rst``: idle and workload power of the first layout
@@ -147,10 +204,10 @@ Records
   lines in ``a0_signoff_3.txt``
 - ``b0_signoff_2.rst``: the B0 sign-off that passed, with the first
   run's miss, and its report lines in ``b0_signoff_2.txt``
-- ``signoff.csv``: the main figures of ``a0_signoff_2`` (rows ``llrb``)
-  and ``b0_signoff_2`` (rows ``llrb_b0``), written by the sign-off's
+- ``signoff.csv``: the main figures of ``a0_signoff_7`` (rows ``llrb``)
+  and ``b0_signoff_4`` (rows ``llrb_b0``), written by the sign-off's
   ``--record``
 - ``llrb_a0_spares.txt``: the A0 spare-cell map, every cluster with its
   cells, masters and places, a copy of ``reports/spares.txt`` that the
   finishing stage (``flow/finish.tcl``) writes, from the layout of commit
-  ``bb8c9c9``
+  ``2d29f3d``
