@@ -182,7 +182,9 @@ Records
 - ``b0_signoff_4.rst``: the B0 sign-off of that layout, with the ECO's
   read-polarity miss of ``b0_signoff_3``, and its report lines in
   ``b0_signoff_4.txt``
-- ``release_1.rst``: the clean-checkout release run and the seed draws
+- ``release_1.rst``: the clean-checkout release run of commit ``aee0a1a``
+  and the seed draws, with the report lines in ``release_1_a0.txt`` and
+  ``release_1_b0.txt``
 - ``llrb_a0.png``, ``llrb_a0_floorplan.png``: the routed and the floorplan
   pictures of the layout of ``2d29f3d``
 
