@@ -78,3 +78,23 @@ b0-equivalence: b0-eco $(SYNTH_LIB_DIR)/unpacked.txt
 	  tools/eqcheck.sh $(BUILD)/b0/final.v
 
 .PHONY: b0-synth b0-equivalence
+
+# B1 synthesis and equivalence, as for B0, from the RTL with both patches
+B1_SYNTH_NETLIST := $(BUILD)/b1/1_synth.v
+B1_SYNTH_LOG     := $(BUILD)/b1/1_synth.log
+B1_SOURCES        = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/b1/design.json)
+
+b1-synth: b1-rtl $(SYNTH_LIB_DIR)/unpacked.txt
+	flow/run_stage.sh b1_synth -o $(B1_SYNTH_NETLIST) -o $(B1_SYNTH_LOG) \
+	  $$(for file in $(BUILD)/b1/design.json $(B1_SOURCES); do echo "-i $$file"; done) \
+	  $(addprefix -i ,$(sort $(wildcard constraints/*.sdc)) tools/synth.tcl tools/sources.tcl /opt/signoff/sdc.tcl) \
+	  -l $(BUILD)/b1/synth.log -- \
+	  env SYNTH_VERSION="$$($(SYNTH_TOOL) --version)" $(SYNTH_TOOL) tools/synth.tcl \
+	  netlist=$(B1_SYNTH_NETLIST) log=$(B1_SYNTH_LOG) reports=$(BUILD)/b1/synth libs=$(SYNTH_LIB_DIR) \
+	  sources="$(B1_SOURCES)"
+
+b1-equivalence: b1-eco $(SYNTH_LIB_DIR)/unpacked.txt
+	BUILD=$(BUILD) THREADS=$(THREADS) EQ_WORK=$(BUILD)/b1/eqcheck EQ_STAGES= SOURCES="$(B1_SOURCES)" \
+	  tools/eqcheck.sh $(BUILD)/b1/final.v
+
+.PHONY: b1-synth b1-equivalence
