@@ -6,7 +6,7 @@ THREADS  ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all model bench synth floorplan place route signoff signoff-b0 check-bumps ci clean
+.PHONY: all model bench synth floorplan place route signoff signoff-b0 signoff-b1 check-bumps ci clean
 
 all: place
 
@@ -15,6 +15,7 @@ include flow/flow.mk
 include model/model.mk
 include signoff/scripts.mk
 include eco/eco.mk
+include eco/b1.mk
 include rtl/depth.mk
 
 # Compare the committed bump list with the one the grid stage wrote
@@ -22,8 +23,9 @@ check-bumps: place
 	tail -n +2 signoff/$(TOP)_bumps.toml | diff - $(BUILD)/$(TOP)/reports/bumps.toml
 
 # Build the hand-off views, run the whole sign-off, the project's own scripts,
-# which read its parasitics, and then the B0 respin with its sign-off. Each
-# part runs even when an earlier one fails, so every miss shows.
+# which read its parasitics, and then the B0 and B1 respins with their
+# sign-offs. Each part runs even when an earlier one fails, so every miss
+# shows.
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that
 # moves the main figures
 SIGNOFF_ARGS ?=
@@ -33,6 +35,7 @@ signoff: final handoff check-bumps
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	$(MAKE) signoff-b0 || status=1; \
+	$(MAKE) signoff-b1 || status=1; \
 	exit $$status
 
 # Build the B0 respin on the A0 layout, prove it, write its hand-off views
@@ -40,5 +43,10 @@ signoff: final handoff check-bumps
 signoff-b0: b0 b0-synth b0-equivalence b0-handoff
 	signoff run signoff/$(TOP)_b0.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
+# Build the B1 respin on the B0 layout, prove it, write its hand-off views
+# and run its sign-off
+signoff-b1: b0 b1 b1-synth b1-equivalence b1-handoff
+	signoff run signoff/$(TOP)_b1.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
 clean:
-	rm -rf $(BUILD)/$(TOP) $(BUILD)/b0 $(BUILD)/model
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/b0 $(BUILD)/b1 $(BUILD)/model

@@ -1,4 +1,4 @@
-# Settings that A0 and B0 share
+# Settings that A0, B0 and B1 share
 
 patience = 3
 

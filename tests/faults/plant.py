@@ -1,9 +1,10 @@
-"""Plant one deliberate test bug in the built B0 RTL copy."""
+"""Plant one deliberate test bug in the built RTL copy of a stepping."""
 
 import sys
 from pathlib import Path
 
-# Each fault replaces one line of the patched RTL in build/b0/rtl
+# Each fault replaces one line of the patched RTL in the copy of the
+# stepping that its name begins with (build/b0/rtl or build/b1/rtl)
 FAULTS = {
     "b0_repeat_ignores_valid": (
         "llrb_header_decoder.sv",
@@ -25,6 +26,21 @@ FAULTS = {
         "status_q <= {count_event_q[6], status_event_q}",
         "status_q <= {count_event_q[5], status_event_q}",
     ),
+    "b1_expiry_held_by_stale": (
+        "llrb_scheduler.sv",
+        "& sent_last_q != ack_q & ~decoded_free & ~decoded_nak;",
+        "& sent_last_q != ack_q & ~decoded_free & ~decoded_nak & ~decoded_stale;",
+    ),
+    "b1_expiry_beside_nak": (
+        "llrb_scheduler.sv",
+        "& sent_last_q != ack_q & ~decoded_free & ~decoded_nak;",
+        "& sent_last_q != ack_q & ~decoded_free;",
+    ),
+    "b1_expiry_beside_free": (
+        "llrb_scheduler.sv",
+        "& sent_last_q != ack_q & ~decoded_free & ~decoded_nak;",
+        "& sent_last_q != ack_q & ~decoded_nak;",
+    ),
 }
 
 name = sys.argv[1]
@@ -33,7 +49,7 @@ if name not in FAULTS:
 file_name, old, new = FAULTS[name]
 
 # Work on the relative path, so that a copy of the project changes its own build
-path = Path("build/b0/rtl") / file_name
+path = Path("build") / name.split("_")[0] / "rtl" / file_name
 text = path.read_text()
 if text.count(old) != 1:
     sys.exit(f"plant: {path} holds '{old}' {text.count(old)} times, not once")
