@@ -3,7 +3,7 @@ Ammer-LLRB integration notes
 
 Ammer-LLRB is delivered as a hard block, ``llrb``, with its GDS, LEF,
 Liberty, netlist, SPEF and SDC. The die is 294.030 x 184.410 um, fixed at
-RTL freeze and kept by the B0 respin. The block uses every
+RTL freeze and kept by the B0 and B1 respins. The block uses every
 layer up to M9, M1 to M7 for signals and M8 and M9 for its grid, so no chip
 signal can be routed over it. The ports and registers are specified in
 ``doc/interface.rst``.
@@ -96,6 +96,15 @@ must arrive at most one in any two consecutive cycles. While
 A parity error in a replayed flit only sets ``STATUS`` bit 4. The CRC that
 the PHY computes covers the corrupted data, so the host cannot detect it.
 
+In A0 and B0 an acknowledge or NAK that frees nothing, such as a repeat of
+the last acknowledge, holds off a replay timer expiry in its slot (see
+Ammer-LLRB interface, section Errata). A link partner that repeats its
+last acknowledge in every slot holds the timeout replay off for as long as
+it does so. With these steppings, make sure that the partner leaves at
+least one slot free of such headers in every ``REPLAY_TIMEOUT`` cycles. B1
+corrects the erratum, and its expiry is held off only by an acknowledge or
+NAK that frees a flit or starts a pass.
+
 ARB/MUX
 -------
 
@@ -144,9 +153,11 @@ Hand-off views
 ``make handoff`` writes the A0 views into ``build/llrb/handoff/`` from the
 routed and repaired database of ``make final``. ``make b0-handoff`` writes
 the B0 views into ``build/b0/handoff/`` from the database of the B0 ECO,
-with the same recipe and the same check. The two sets have the same file
-names, cell name, outline and pins, so the B0 views take the place of the
-A0 ones at the top. Each view is written in a session of its own, and a
+with the same recipe and the same check, and ``make b1-handoff`` writes
+the B1 views into ``build/b1/handoff/`` from the database of the B1 ECO.
+The three sets have the same file names, cell name, outline and pins, so
+the views of a later stepping take the place of the earlier ones at the
+top. Each view is written in a session of its own, and a
 Liberty model and its SPEF file are written in a session that has only
 their corner loaded. With several corners in one session, the fast model
 would take the slow clock-to-output delays and hide hold misses at the top.
@@ -195,7 +206,7 @@ and its SPEF, not from a Liberty model.
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The notes below hold for the A0 and the B0 views alike.
+The notes below hold for the A0, B0 and B1 views alike.
 
 The GDS holds the 16 ``fakeram_256x128`` macros as black boxes. Their cell
 is empty, because the kit has no layout for the macro, and the block's own
@@ -224,18 +235,18 @@ wires at every corner. If the chip drives an input with no delay at all
 and its clock arrives late at the block, add delay on the chip side until
 the hold arcs are met.
 
-==============================================  ========  ========
-Worst slack with ideal input drivers            A0        B0
-==============================================  ========  ========
-Hold at SS                                      +9.5 ps   +9.4 ps
-Hold at TT                                      +2.8 ps   +2.8 ps
-Hold at FF                                      +2.1 ps   +2.0 ps
-Setup at SS                                     +34.8 ps  +34.8 ps
-==============================================  ========  ========
+==============================================  ========  ========  ========
+Worst slack with ideal input drivers            A0        B0        B1
+==============================================  ========  ========  ========
+Hold at SS                                      +9.5 ps   +9.4 ps   +9.4 ps
+Hold at TT                                      +2.8 ps   +2.8 ps   +2.8 ps
+Hold at FF                                      +2.1 ps   +2.0 ps   +2.0 ps
+Setup at SS                                     +34.8 ps  +34.8 ps  +34.8 ps
+==============================================  ========  ========  ========
 
-The figures are those that ``make handoff`` and ``make b0-handoff`` print
-for the layout of commit ``2d29f3d`` and its B0 ECO, in a session of one
-corner each. The first layout, whose input registers had no lead, read
+The figures are those that ``make handoff``, ``make b0-handoff`` and
+``make b1-handoff`` print for the layout of commit ``2d29f3d`` and its B0
+and B1 ECOs, in a session of one corner each. The first layout, whose input registers had no lead, read
 -11.7 ps of input hold at SS with ideal drivers.
 
 The three SPEF files are the same, because the kit has one process model
@@ -259,7 +270,7 @@ and its SPEF with them, and redo the power estimate.
 Check of the views
 ~~~~~~~~~~~~~~~~~~
 
-The check at the end of ``make handoff`` and ``make b0-handoff`` fails
+The check at the end of each hand-off target fails
 unless every file is present and not empty, the abstract and each model
 read back with the port names of the netlist, each SPEF file ends with its
 last net, and each SDC file is complete and creates both clocks. An SDC

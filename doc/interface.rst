@@ -477,3 +477,42 @@ The B0 stepping changes two things and nothing else at the ports.
   ``core_clk`` cycle in which a full buffer holds off a new flit (the same
   condition that ``FULL_STALLS`` counts), and is cleared by writing 1 to it.
   As with the other bits, a stall in the cycle of the clear leaves it set.
+
+B1 stepping
+-----------
+
+The B1 stepping keeps both changes of B0 and corrects the replay timer
+erratum below. Nothing else changes at the ports.
+
+- An expiry is held off only by an acknowledge or NAK that restarts the
+  timer in the same slot: one that frees a flit, or a NAK that starts a
+  pass. An acknowledge of ``ack`` itself and a stale acknowledge or NAK no
+  longer hold it off, so the timeout replay starts when ``REPLAY_TIMEOUT``
+  is reached, and ``TIMEOUTS`` and ``STATUS`` bit 0 are set, as the
+  section Replay timer states.
+
+Errata
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Erratum
+     - Steppings
+     - Description and workaround
+   * - Replay timer held off by stale headers
+     - A0, B0. Corrected in B1.
+     - The timer does not expire in a slot that holds any acknowledge or
+       NAK, including an acknowledge of ``ack`` itself and a stale
+       acknowledge or NAK. A link partner that repeats an old acknowledge
+       in every slot holds the timeout replay off for as long as it does
+       so, and flits that it has lost are not resent. The first slot
+       without an acknowledge or NAK after the timer has reached
+       ``REPLAY_TIMEOUT`` expires it as usual. To avoid the hold-off, the
+       link partner must leave at least one slot free of acknowledges and
+       NAKs that free nothing in every ``REPLAY_TIMEOUT`` cycles. A partner
+       that acknowledges only newly received flits meets this. Software
+       can recognize the condition when ``OCCUPANCY`` shows held flits,
+       ``ack`` in ``POINTERS`` does not move and ``TIMEOUTS`` stays still
+       for longer than ``REPLAY_TIMEOUT``.

@@ -597,8 +597,10 @@ Known weaknesses
   ``ready_seen_q``, which drops a held beat's payload, fails only the
   limits and random runs. Every change found that takes a beat twice or
   renumbers a flit fails eight or more runs.
-- The replay timer does not expire in a slot that holds any acknowledge or
-  NAK, a stale one included, though only an acknowledge or NAK that
-  restarts the timer should win over an expiry. A stream of stale
-  acknowledges therefore delays the replay. No testbench run sends one,
-  and the RTL is unchanged.
+- In A0 and B0 the replay timer does not expire in a slot that holds any
+  acknowledge or NAK, a stale one included, though only an acknowledge or
+  NAK that restarts the timer should win over an expiry. A stream of stale
+  acknowledges therefore delays the replay. This is an erratum of both
+  steppings (Ammer-LLRB interface, section Errata), and B1 corrects it
+  (Ammer-LLRB B1 respin). The A0 and B0 testbenches send no such stream,
+  and the B1 testbench checks the corrected expiry.
