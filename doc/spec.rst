@@ -577,10 +577,18 @@ Known weaknesses
   side-by-side run of the RTL and such a mutant over the twelve runs and 23
   random seeds wrote 3,561 wrong numbers, read 731 of them in replays, and
   gave no difference at any output.
-- At the built depth the testbench never makes a beat wait in the input
-  register, so that path is exercised only at depth 1. The branch that
+- At the built depth no input sequence makes a beat wait in the input
+  register, so that path is exercised only at depth 1. A model check of
+  the ingress and the holding queue, with the ARB/MUX, the flag and the
+  choice of new flits left free, reached a waiting beat at depth 1 in 11
+  steps and proved that none occurs at depths 2 and 3. It was run once on
+  a copy of the ingress that brings the stall flag out to a port, and
+  that copy and its script are not kept in the project. The branch that
   holds the header of a waiting beat is the one branch that the runs at
-  depth 3 leave uncovered, and a mutant stuck in it survives.
+  depth 3 leave uncovered. A mutant that acts only on a waiting beat survives,
+  such as a stall flag cleared outside the reset instead of in it, or a
+  register of beat 0 bits 1023:1000 clocked in every cycle, which would
+  take them from a waiting beat 1.
 - A fault that lets the payload and holding-queue data registers clock
   on a NOP's beat 1, such as a lost ``open_nop_q``, changes only the idle
   power. ``open_nop`` feeds only the enables of the ingress payload gates
@@ -588,7 +596,20 @@ Known weaknesses
   captured beat is popped as a NOP, kept out of the slice write registers
   and masked at the merger. No testbench run catches it, and the mutant
   check keeps it as a survivor. The same holds for any fault that only
-  opens a clock gate more often than needed.
+  opens a clock gate more often than needed, such as a payload enable
+  that opens on every beat 1 or a slice write enable that rises in idle
+  cycles. The words that the slice then moves fall in idle slots, which
+  the merger never loads, and the macros ignore the raised write enable
+  while their chip enable is low.
+- A fault in the hold path of the AXI read address register, such as
+  ``read_address_q[6]`` cleared in every cycle without a handshake, shows
+  at no port. The read data register loads only in the cycle after the
+  handshake, before the hold path acts, and the next read loads a new
+  address first. Only ``scan_mode``, which opens the read data gate, would
+  show it. In the same way the ``REPLAY_TIMEOUT`` register, with its gate
+  held open, reloads its own value. The load changes only a value of 0,
+  which the register never holds after the core reset. Both faults stay
+  survivors of the mutant check.
 - A screen of 734 one-line changes to the ingress against every testbench
   run found some that pass all runs: a stall taken from ``ready_q`` in
   place of the seen grant, and ``ready_seen_q`` or ``taken`` in place of
