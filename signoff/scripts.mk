@@ -130,7 +130,7 @@ power-groups:
 	test $$failed -eq 0
 
 # List the five worst setup paths at SS and hold paths at FF of each mode
-# from the last sign-off of A0 and B0, for the run records
+# from the last sign-off of A0, B0 and B1, for the run records
 WORST_PATHS_BUILD := $(BUILD)/worst_paths
 WORST_PATHS       := python3 -B $(SCRIPTS)/worst_paths.py --count 5 --stages 3
 
@@ -138,7 +138,7 @@ WORST_PATHS       := python3 -B $(SCRIPTS)/worst_paths.py --count 5 --stages 3
 worst-paths:
 	@mkdir -p $(WORST_PATHS_BUILD)
 	@failed=0; \
-	for level in $(TOP) $(TOP)_b0; do for mode in func shift; do \
+	for level in $(TOP) $(TOP)_b0 $(TOP)_b1; do for mode in func shift; do \
 	  for check in SS/setup FF/hold; do \
 	    out=$(WORST_PATHS_BUILD)/$${level}_$${mode}_$$(echo $$check | tr / _).txt; \
 	    $(WORST_PATHS) $(BUILD)/signoff/$$level/timing/$$mode/$$check.rpt > $$out || failed=$$((failed + 1)); \
