@@ -103,7 +103,9 @@ last acknowledge in every slot holds the timeout replay off for as long as
 it does so. With these steppings, make sure that the partner leaves at
 least one slot free of such headers in every ``REPLAY_TIMEOUT`` cycles. B1
 corrects the erratum, and its expiry is held off only by an acknowledge or
-NAK that frees a flit or starts a pass.
+NAK that frees a flit or starts a pass. In every stepping, program
+``REPLAY_TIMEOUT`` to 0xFFFE or less, because at 0xFFFF the timer can
+wrap and expire after twice the limit.
 
 ARB/MUX
 -------

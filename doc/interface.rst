@@ -516,3 +516,11 @@ Errata
        can recognize the condition when ``OCCUPANCY`` shows held flits,
        ``ack`` in ``POINTERS`` does not move and ``TIMEOUTS`` stays still
        for longer than ``REPLAY_TIMEOUT``.
+   * - Replay timer at the largest limit
+     - A0, B0, B1. Not corrected.
+     - With ``REPLAY_TIMEOUT`` at 0xFFFF the timer counts once past the
+       limit and wraps to 0, so it is full for one cycle only. When that
+       cycle is not the update stage of a slot, no expiry happens and the
+       timer counts again from 0, and the timeout replay comes after twice
+       the limit. Every smaller limit holds the timer full until the
+       expiry. To avoid it, program ``REPLAY_TIMEOUT`` to 0xFFFE or less.

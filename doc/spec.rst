@@ -625,3 +625,15 @@ Known weaknesses
   steppings (Ammer-LLRB interface, section Errata), and B1 corrects it
   (Ammer-LLRB B1 respin). The A0 and B0 testbenches send no such stream,
   and the B1 testbench checks the corrected expiry.
+- In every stepping the replay timer at a ``REPLAY_TIMEOUT`` of 0xFFFF
+  counts once past the limit and wraps, so its full flag lasts one cycle
+  and the expiry can come after twice the limit (Ammer-LLRB interface,
+  section Errata). No testbench run uses that limit, because one such
+  run takes about 530,000 cycles.
+- A count condition of the replay timer stuck at 1 makes the timer count
+  on while it is full. In A0 and B0 the timer is held full only while
+  stale headers hold the expiry off, and the fault shows only once the
+  timer wraps after 65,536 less the limit of such slots. In B1 a full
+  timer always expires in the next update stage, and every other open
+  cycle of its gate restarts it, so the fault shows at no port. The
+  mutant check keeps it as a survivor in both.
