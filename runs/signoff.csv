@@ -37,3 +37,22 @@ llrb_b0,setup_slack_ns,0.005554
 llrb_b0,synth_cells,28692
 llrb_b0,timed_endpoints,61098
 llrb_b0,wire_length_um,889328
+llrb_b1,bench_flit_cycles,2
+llrb_b1,bench_idle_end_ns,1593.47
+llrb_b1,bench_idle_start_ns,265.264
+llrb_b1,bench_replay_latency,8
+llrb_b1,bench_workload_end_ns,2287.31
+llrb_b1,bench_workload_start_ns,399.312
+llrb_b1,cell_area_um2,7866.48
+llrb_b1,core_area_um2,52173.9
+llrb_b1,die_area_um2,54222.1
+llrb_b1,excepted_endpoints,68
+llrb_b1,exceptions,10
+llrb_b1,hold_slack_ns,0.002981
+llrb_b1,max_delays_ns,2.829
+llrb_b1,period_ns,0.943
+llrb_b1,power_mw,140.015
+llrb_b1,setup_slack_ns,0.005554
+llrb_b1,synth_cells,28763
+llrb_b1,timed_endpoints,61098
+llrb_b1,wire_length_um,889326
