@@ -169,6 +169,24 @@ stock block. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 7,866
+   * - ``b1_signoff_1``, first B1, two faults not caught
+     - working tree before ``60dc70e``
+     - B1 ECO, GDS, sign-off
+     - +5.6
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 7,866
+   * - ``b1_signoff_2``, B1 with the expiry-slot checks
+     - ``60dc70e``
+     - B1 ECO, GDS, sign-off
+     - +5.6
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 7,866
 
 Records
 -------
@@ -182,6 +200,9 @@ Records
 - ``b0_signoff_4.rst``: the B0 sign-off of that layout, with the ECO's
   read-polarity miss of ``b0_signoff_3``, and its report lines in
   ``b0_signoff_4.txt``
+- ``b1_signoff_2.rst``: the B1 sign-off of that layout, with the moved
+  inputs, the worst paths and the first run's misses (``b1_signoff_1``),
+  and its report lines in ``b1_signoff_2.txt``
 - ``release_1.rst``: the clean-checkout release run of commit ``aee0a1a``
   and the seed draws, with the report lines in ``release_1_a0.txt`` and
   ``release_1_b0.txt``
@@ -206,9 +227,9 @@ Records
   lines in ``a0_signoff_3.txt``
 - ``b0_signoff_2.rst``: the B0 sign-off that passed, with the first
   run's miss, and its report lines in ``b0_signoff_2.txt``
-- ``signoff.csv``: the main figures of ``a0_signoff_7`` (rows ``llrb``)
-  and ``b0_signoff_4`` (rows ``llrb_b0``), written by the sign-off's
-  ``--record``
+- ``signoff.csv``: the main figures of ``a0_signoff_7`` (rows ``llrb``),
+  ``b0_signoff_4`` (rows ``llrb_b0``) and ``b1_signoff_2`` (rows
+  ``llrb_b1``), written by the sign-off's ``--record``
 - ``llrb_a0_spares.txt``: the A0 spare-cell map, every cluster with its
   cells, masters and places, a copy of ``reports/spares.txt`` that the
   finishing stage (``flow/finish.tcl``) writes, from the layout of commit
