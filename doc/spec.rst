@@ -606,10 +606,12 @@ Known weaknesses
   at no port. The read data register loads only in the cycle after the
   handshake, before the hold path acts, and the next read loads a new
   address first. Only ``scan_mode``, which opens the read data gate, would
-  show it. In the same way the ``REPLAY_TIMEOUT`` register, with its gate
-  held open, reloads its own value. The load changes only a value of 0,
-  which the register never holds after the core reset. Both faults stay
-  survivors of the mutant check.
+  show it. Bit 2 of the read address held at 0 in the compare that finds
+  the mapped range changes no address from one side of it to the other,
+  so it shows at no port either. In the same way the ``REPLAY_TIMEOUT``
+  register, with its gate held open, reloads its own value. The load
+  changes only a value of 0, which the register never holds after the
+  core reset. These faults stay survivors of the mutant check.
 - A screen of 734 one-line changes to the ingress against every testbench
   run found some that pass all runs: a stall taken from ``ready_q`` in
   place of the seen grant, and ``ready_seen_q`` or ``taken`` in place of
