@@ -119,6 +119,31 @@ The decoded free and NAK settle later than the events, because their
 registers drive 7 and 18 loads, which costs the expiry up to 67 ps of
 setup slack.
 
+The B1 testbench
+----------------
+
+The B1 testbench patch (``eco/b1_tb.patch``) adds two groups of checks to
+``test=timer``, with ``REPLAY_TIMEOUT`` at 100. The reference model
+already follows the interface's rule and needed no change.
+
+- Stale headers in every slot: while six sent flits wait, the host sends
+  an acknowledge of ``ack``, then an acknowledge below ``ack``, then a NAK
+  below ``ack`` in every slot. The timeout replay of the six flits must
+  start within a cycle of the expiry measured without headers, and
+  ``TIMEOUTS`` and ``STATUS`` bit 0 must be set.
+- Headers in the slot of the expiry: a NAK of ``ack`` and an acknowledge
+  that frees three of six flits arrive so that the update stage sees them
+  in the slot of the expiry and in the slot before it. The NAK must give
+  one pass with ``TIMEOUTS`` unchanged, and the acknowledge no replay,
+  with the timer restarting from it.
+
+On the B0 RTL and on the B0 routed netlist (gate-level simulation of the
+sign-off with the B1 testbench) the first group fails with ``replay timer
+did not expire``. All twelve runs pass on B1. The three faults that
+``signoff/llrb_b1.toml`` plants (the expiry held off by a stale header,
+and an expiry beside a NAK or beside a freeing acknowledge) each fail
+``test=timer``.
+
 The respin
 ----------
 
