@@ -203,6 +203,10 @@ Records
 - ``b1_signoff_2.rst``: the B1 sign-off of that layout, with the moved
   inputs, the worst paths and the first run's misses (``b1_signoff_1``),
   and its report lines in ``b1_signoff_2.txt``
+- ``release_1_1.rst``: the clean-checkout release run of commit
+  ``0a6506e`` for A0, B0 and B1, the seed draws of all three and what each
+  survivor of release 1.0's draws got, with the report lines in
+  ``release_1_1_a0.txt``, ``release_1_1_b0.txt`` and ``release_1_1_b1.txt``
 - ``release_1.rst``: the clean-checkout release run of commit ``aee0a1a``
   and the seed draws, with the report lines in ``release_1_a0.txt`` and
   ``release_1_b0.txt``
