@@ -98,3 +98,25 @@ b1-equivalence: b1-eco $(SYNTH_LIB_DIR)/unpacked.txt
 	  tools/eqcheck.sh $(BUILD)/b1/final.v
 
 .PHONY: b1-synth b1-equivalence
+
+# C0 synthesis of the B1 RTL with the C0 patch, and equivalence of a C0
+# netlist with it, as for B1. C0_NETLIST picks the netlist to prove.
+C0_SYNTH_NETLIST := $(BUILD)/c0/1_synth.v
+C0_SYNTH_LOG     := $(BUILD)/c0/1_synth.log
+C0_NETLIST       ?= $(BUILD)/c0/3_place.v
+
+c0-synth: c0-rtl $(SYNTH_LIB_DIR)/unpacked.txt
+	flow/run_stage.sh c0_synth -o $(C0_SYNTH_NETLIST) -o $(C0_SYNTH_LOG) \
+	  $$(for file in $(BUILD)/c0/design.json $(C0_SOURCES); do echo "-i $$file"; done) \
+	  $(addprefix -i ,$(sort $(wildcard constraints/*.sdc)) tools/synth.tcl tools/sources.tcl /opt/signoff/sdc.tcl) \
+	  -l $(BUILD)/c0/synth.log -- \
+	  env SYNTH_VERSION="$$($(SYNTH_TOOL) --version)" $(SYNTH_TOOL) tools/synth.tcl \
+	  netlist=$(C0_SYNTH_NETLIST) log=$(C0_SYNTH_LOG) reports=$(BUILD)/c0/synth libs=$(SYNTH_LIB_DIR) \
+	  sources="$(C0_SOURCES)"
+	cat $(C0_SYNTH_LOG)
+
+c0-equivalence: c0-place $(SYNTH_LIB_DIR)/unpacked.txt
+	BUILD=$(BUILD) THREADS=$(THREADS) EQ_WORK=$(BUILD)/c0/eqcheck EQ_STAGES=$(BUILD)/c0/synth/stages SOURCES="$(C0_SOURCES)" \
+	  tools/eqcheck.sh $(C0_NETLIST)
+
+.PHONY: c0-synth c0-equivalence
