@@ -6,7 +6,8 @@ THREADS  ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all model bench synth floorplan place route signoff signoff-b0 signoff-b1 check-bumps ci clean
+.PHONY: all model bench synth floorplan place route signoff signoff-b0 signoff-b1 check-bumps check-a0-release \
+        check-a0-release-selftest ci clean
 
 all: place
 
@@ -16,6 +17,7 @@ include model/model.mk
 include signoff/scripts.mk
 include eco/eco.mk
 include eco/b1.mk
+include c0/c0.mk
 include rtl/depth.mk
 
 # Compare the committed bump list with the one the grid stage wrote
@@ -23,9 +25,9 @@ check-bumps: place
 	tail -n +2 signoff/$(TOP)_bumps.toml | diff - $(BUILD)/$(TOP)/reports/bumps.toml
 
 # Build the hand-off views, run the whole sign-off, the project's own scripts,
-# which read its parasitics, and then the B0 and B1 respins with their
-# sign-offs. Each part runs even when an earlier one fails, so every miss
-# shows.
+# which read its parasitics, then the B0 and B1 respins with their
+# sign-offs, and last the C0 layout with its sign-off and scripts. Each part
+# runs even when an earlier one fails, so every miss shows.
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that
 # moves the main figures
 SIGNOFF_ARGS ?=
@@ -35,7 +37,10 @@ signoff: final handoff check-bumps
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	$(MAKE) signoff-b0 || status=1; \
+	$(MAKE) check-a0-release || status=1; \
 	$(MAKE) signoff-b1 || status=1; \
+	$(MAKE) signoff-c0 || status=1; \
+	$(MAKE) c0-scripts || status=1; \
 	exit $$status
 
 # Build the B0 respin on the A0 layout, prove it, write its hand-off views
@@ -48,5 +53,23 @@ signoff-b0: b0 b0-synth b0-equivalence b0-handoff
 signoff-b1: b0 b1 b1-synth b1-equivalence b1-handoff
 	signoff run signoff/$(TOP)_b1.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
+# Compare the rebuilt A0 netlist and DEF with those of release 1.0, which
+# the B0 and B1 ECO scripts were written against
+A0_RELEASE_HASHES := signoff/a0_release.sha256
+A0_SAME_VIEWS      = python3 -B signoff/scripts/same_views.py --hashes $(A0_RELEASE_HASHES)
+
+check-a0-release: final
+	$(A0_SAME_VIEWS) --folder $(BUILD)/$(TOP)
+
+# See the comparison fail on a DEF with one coordinate moved
+check-a0-release-selftest: final
+	rm -rf $(BUILD)/a0_release_selftest && mkdir -p $(BUILD)/a0_release_selftest
+	cp $(BUILD)/$(TOP)/final.v $(BUILD)/a0_release_selftest/
+	sed -e '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)0 /s//DIEAREA ( 0 0 ) ( \11 /' $(BUILD)/$(TOP)/final.def \
+	  > $(BUILD)/a0_release_selftest/final.def
+	@if $(A0_SAME_VIEWS) --folder $(BUILD)/a0_release_selftest; then \
+	  echo "check-a0-release-selftest: FAIL, an altered DEF passed"; exit 1; \
+	else echo "check-a0-release-selftest: PASS, the altered DEF was refused"; fi
+
 clean:
-	rm -rf $(BUILD)/$(TOP) $(BUILD)/b0 $(BUILD)/b1 $(BUILD)/model
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/b0 $(BUILD)/b1 $(BUILD)/c0 $(BUILD)/model

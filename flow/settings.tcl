@@ -108,3 +108,10 @@ foreach vt {R L SL} {
 
 # ECO
 set eco_hold_cell HB1xp67_ASAP7_75t_R
+
+# Stepping settings
+# A later stepping gives a file of its own, which is read after these and
+# may set any value above again. A0 reads none.
+if {[info exists ::env(FLOW_STEPPING_SETTINGS)] && $::env(FLOW_STEPPING_SETTINGS) ne ""} {
+  source $::env(FLOW_STEPPING_SETTINGS)
+}

@@ -31,6 +31,7 @@ FINAL_DEF     := $(BUILD)/$(TOP)/final.def
 FINAL_NETLIST := $(BUILD)/$(TOP)/final.v
 LATEST_DEF     = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACE_DEF))
 SCAN_LISTING  := $(BUILD)/$(TOP)/reports/scan_chains.txt
+SCRIPTS_DESIGN := design.json
 PARASITICS    := $(BUILD)/signoff/$(TOP)/parasitics
 
 # Commands of each script: name, then its inputs, then the figure file
@@ -90,7 +91,7 @@ signoff-script-spares:
 	@$(call script_spares,$(LATEST_DEF),$(SCRIPTS_BUILD)/spares.txt)
 
 signoff-script-reset_x:
-	@$(call script_reset_x,design.json,$(SCRIPTS_BUILD)/reset_x.txt)
+	@$(call script_reset_x,$(SCRIPTS_DESIGN),$(SCRIPTS_BUILD)/reset_x.txt)
 
 signoff-script-scan_shift:
 	@$(call script_scan_shift,$(FINAL_NETLIST) $(PLACE_NETLIST),$(SCRIPTS_BUILD)/scan_shift.txt,$(SCAN_LISTING))
@@ -99,7 +100,7 @@ signoff-script-clock_slew:
 	@$(call script_clock_slew,$(SCRIPTS_CONFIG) $(FINAL_DEF) $(PARASITICS),$(SCRIPTS_BUILD)/clock_slew.txt,SS TT FF)
 
 signoff-script-idle_power:
-	@$(call script_idle_power,design.json $(SCRIPTS_CONFIG),$(SCRIPTS_BUILD)/idle_power.txt,$\
+	@$(call script_idle_power,$(SCRIPTS_DESIGN) $(SCRIPTS_CONFIG),$(SCRIPTS_BUILD)/idle_power.txt,$\
 	  --stage $(FINAL_NETLIST) $(FINAL_DEF) $(PARASITICS)/SS.spef --stage $(PLACE_NETLIST) $(PLACE_DEF) -)
 
 # Break the idle and workload power down by cell group and unit

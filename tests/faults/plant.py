@@ -4,7 +4,8 @@ import sys
 from pathlib import Path
 
 # Each fault replaces one line of the patched RTL in the copy of the
-# stepping that its name begins with (build/b0/rtl or build/b1/rtl)
+# stepping that its name begins with (build/b0/rtl or build/b1/rtl), or of
+# the stepping given after the name (c0 takes the B1 faults)
 FAULTS = {
     "b0_repeat_ignores_valid": (
         "llrb_header_decoder.sv",
@@ -44,12 +45,13 @@ FAULTS = {
 }
 
 name = sys.argv[1]
+stepping = sys.argv[2] if len(sys.argv) > 2 else name.split("_")[0]
 if name not in FAULTS:
     sys.exit(f"plant: no fault {name}; known: {', '.join(FAULTS)}")
 file_name, old, new = FAULTS[name]
 
 # Work on the relative path, so that a copy of the project changes its own build
-path = Path("build") / name.split("_")[0] / "rtl" / file_name
+path = Path("build") / stepping / "rtl" / file_name
 text = path.read_text()
 if text.count(old) != 1:
     sys.exit(f"plant: {path} holds '{old}' {text.count(old)} times, not once")
