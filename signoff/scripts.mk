@@ -104,31 +104,62 @@ signoff-script-idle_power:
 	  --stage $(FINAL_NETLIST) $(FINAL_DEF) $(PARASITICS)/SS.spef --stage $(PLACE_NETLIST) $(PLACE_DEF) -)
 
 # Break the idle and workload power down by cell group and unit
+# POWER_RESULTS is the folder of a level, whose final.v and final.def are
+# traced and read with the SS parasitics in POWER_PARASITICS, and whose own
+# design.json, where it has one, gives the testbench. For B1:
+#   make power-groups POWER_RESULTS=build/b1 POWER_PARASITICS=build/signoff/b1_power/parasitics \
+#     POWER_GROUPS_BUILD=build/power_b1
+# A layout before routing is given by POWER_NETLIST and POWER_DEF with
+# POWER_PARASITICS=-, which estimates the wires from placement.
 # POWER_FIGURES reuses an idle_power run that kept its traces in the folder
-# of the same name, and POWER_DEF reads another copy of the layout they were
-# made on. Without POWER_FIGURES the idle_power script runs first.
+# of the same name, on the layout that it names unless POWER_DEF is given.
 # POWER_FANIN names pins whose logic cone is summed, such as a bus's D pins.
-POWER_GROUPS_BUILD := $(BUILD)/power_groups
+POWER_RESULTS      ?= $(BUILD)/$(TOP)
+POWER_NETLIST      ?= $(POWER_RESULTS)/final.v
+POWER_DEF          ?= $(POWER_RESULTS)/final.def
+POWER_DESIGN       ?= $(firstword $(wildcard $(POWER_RESULTS)/design.json) $(SCRIPTS_DESIGN))
+POWER_PARASITICS   ?= $(PARASITICS)
+POWER_CONFIG       ?= signoff/$(TOP).toml
+POWER_GROUPS_BUILD ?= $(BUILD)/power_groups
 POWER_FIGURES      ?=
-POWER_DEF          ?=
 POWER_FANIN        ?=
+POWER_SPEF          = $(if $(filter -,$(POWER_PARASITICS)),-,$(POWER_PARASITICS)/SS.spef)
+POWER_DEF_GIVEN     = $(if $(filter file,$(origin POWER_DEF)),,$(POWER_DEF))
 
-.PHONY: power-groups
+# Commands of the breakdown: figure file, run, layout ('' for the figure
+# file's), trace ('' for the run's in the figure folder), output, then
+# run_check's options
+script_power_groups = $(SCRIPTS_RUN) power_groups --timeout 3600 --log $(5:.txt=.log) --out $(5) $(6) -- \
+  env POWER_RUN=$(2) POWER_FIGURES=$(1) POWER_DEF=$(3) POWER_VCD=$(4) POWER_FANIN='$(POWER_FANIN)' \
+  THREADS=$(THREADS) OUT=$(5) $(SCRIPTS_LAYOUT) $(SCRIPTS)/power_groups.tcl
+
+.PHONY: power-groups power-groups-selftest
 power-groups:
 	@if [ -z "$(POWER_FIGURES)" ]; then \
-	  $(call script_idle_power,design.json $(SCRIPTS_CONFIG),$(POWER_GROUPS_BUILD)/idle_power.txt,$\
-	    --keep-traces --stage $(FINAL_NETLIST) $(FINAL_DEF) $(PARASITICS)/SS.spef); fi; \
+	  $(call script_idle_power,$(POWER_DESIGN) $(POWER_CONFIG),$(POWER_GROUPS_BUILD)/idle_power.txt,$\
+	    --keep-traces --stage $(POWER_NETLIST) $(POWER_DEF) $(POWER_SPEF)); fi; \
 	failed=0; \
 	for run in idle workload; do \
-	  $(SCRIPTS_RUN) power_groups --timeout 3600 --log $(POWER_GROUPS_BUILD)/$${run}_groups.log \
-	    --out $(POWER_GROUPS_BUILD)/$${run}_groups.txt -- env POWER_RUN=$$run \
-	    POWER_FIGURES=$(or $(POWER_FIGURES),$(POWER_GROUPS_BUILD)/idle_power.txt) POWER_DEF=$(POWER_DEF) \
-	    POWER_FANIN='$(POWER_FANIN)' \
-	    THREADS=$(THREADS) OUT=$(POWER_GROUPS_BUILD)/$${run}_groups.txt $(SCRIPTS_LAYOUT) $(SCRIPTS)/power_groups.tcl \
-	    || failed=$$((failed + 1)); \
+	  $(call script_power_groups,$(or $(POWER_FIGURES),$(POWER_GROUPS_BUILD)/idle_power.txt),$$run,$\
+	    $(if $(POWER_FIGURES),$(POWER_DEF_GIVEN)),,$(POWER_GROUPS_BUILD)/$${run}_groups.txt) || failed=$$((failed + 1)); \
 	done; \
 	echo "power-groups: $$((2 - failed)) of 2 runs add up"; \
 	test $$failed -eq 0
+
+# Give it a trace made on another netlist of the layout, and a figure file
+# without the clock period, both of which it must refuse. The layout is
+# copied before the trace, so that the trace is the newer.
+POWER_GROUPS_CASE     := tests/cases/power_groups_bad
+POWER_GROUPS_SELFTEST := $(SCRIPTS_SELFTEST)/power_groups
+
+power-groups-selftest:
+	@mkdir -p $(POWER_GROUPS_SELFTEST)
+	@cp $(CASES)/idle_power_bad/busy.def $(POWER_GROUPS_SELFTEST)/busy.def
+	@cp $(POWER_GROUPS_CASE)/renamed.vcd $(POWER_GROUPS_SELFTEST)/renamed.vcd
+	@$(call script_power_groups,$(POWER_GROUPS_CASE)/figures.txt,workload,$(POWER_GROUPS_SELFTEST)/busy.def,$\
+	  $(POWER_GROUPS_SELFTEST)/renamed.vcd,$(POWER_GROUPS_SELFTEST)/renamed.txt,--expect-fail 'annotates .* under 95')
+	@$(call script_power_groups,$(POWER_GROUPS_CASE)/no_period.txt,workload,$(POWER_GROUPS_SELFTEST)/busy.def,$\
+	  $(POWER_GROUPS_SELFTEST)/renamed.vcd,$(POWER_GROUPS_SELFTEST)/no_period.txt,--expect-fail 'gives no period_ns')
 
 # List the five worst setup paths at SS and hold paths at FF of each mode
 # from the last sign-off of A0, B0 and B1, for the run records

@@ -65,6 +65,29 @@ def last_line(text):
     return lines[-1] if lines else "no output"
 
 
+def merge(into, table):
+    """Add a configuration table to another, as the sign-off adds up included files."""
+    for key, value in table.items():
+        if isinstance(value, dict) and isinstance(into.get(key), dict):
+            merge(into[key], value)
+        elif isinstance(value, list) and isinstance(into.get(key), list):
+            into[key] = into[key] + value
+        else:
+            into[key] = value
+
+
+def read_config(path):
+    """Read a configuration with the files it includes, which come first."""
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    includes = config.pop("include", [])
+    merged = {}
+    for include in [includes] if isinstance(includes, str) else includes:
+        merge(merged, read_config(include))
+    merge(merged, config)
+    return merged
+
+
 # Pick the latest layout that has its netlist
 stage = next(((netlist, layout, spef) for netlist, layout, spef in args.stage
               if os.path.isfile(netlist) and os.path.isfile(layout)), None)
@@ -79,13 +102,14 @@ if spef_path != "-":
 say(NAME, f"netlist {netlist_path}, layout {def_path}, "
           f"parasitics {'estimated from placement' if spef_path == '-' else spef_path}")
 
-# Take the functional constraints from the first mode
+# Take the functional constraints from the first mode, and the power added to each macro
 try:
-    with open(args.config, "rb") as handle:
-        mode = tomllib.load(handle)["mode"][0]
+    config = read_config(args.config)
+    mode = config["mode"][0]
     mode_name = mode["name"]
     sdc_files = list(mode["sdc"])
-except (OSError, tomllib.TOMLDecodeError, KeyError, IndexError, TypeError) as error:
+    macro_adders = {str(master): float(mw) for master, mw in config.get("power", {}).get("macro_mw", {}).items()}
+except (OSError, tomllib.TOMLDecodeError, KeyError, IndexError, TypeError, ValueError, AttributeError) as error:
     cannot_run(NAME, args.out, f"cannot read the first mode of {args.config}: {error}")
 
 # Read the testbench and its clock from design.json
@@ -93,8 +117,9 @@ try:
     with open(args.design, encoding="utf-8") as handle:
         design = json.load(handle)
     bench = design["bench"]
-    root = os.path.dirname(os.path.abspath(args.design))
-    bench_files = [os.path.join(root, path) for path in bench["files"]]
+    # A level's copy of design.json names its files from the project's root, a test case's from its own folder
+    folder = os.path.dirname(os.path.abspath(args.design))
+    bench_files = [path if os.path.isfile(path) else os.path.join(folder, path) for path in bench["files"]]
     bench_top = bench["top"]
     period_ns = float(design["clocks"][0]["period_ns"])
     listed_runs = [entry.split() for entry in bench["plusargs"]]
@@ -119,6 +144,8 @@ for top, extra in ((bench_top, []), ("power_trace", [args.harness])):
 lines = [f"netlist {netlist_path}", f"def {def_path}",
          f"parasitics {'placement estimate' if spef_path == '-' else spef_path}",
          "corner SS", f"mode {mode_name}", f"sdc {' '.join(sdc_files)}", f"period_ns {period_ns}"]
+if macro_adders:
+    lines.append("macro_adder_mw " + " ".join(f"{master} {mw:g}" for master, mw in sorted(macro_adders.items())))
 figures = {}
 bench_failures = []
 for name in RUNS:
@@ -158,9 +185,10 @@ for name in RUNS:
     if not args.keep_traces:
         os.remove(trace)
     result = re.search(r"^POWER total_w (\S+) macro_w (\S+) pad_w (\S+) clock_w (\S+)$", text, re.M)
+    tree = re.search(r"^TREE buffers (\d+)$", text, re.M)
     annotated = re.search(r"^vcd\s+(\d+)\s*$", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)\s*$", text, re.M)
-    if status != 0 or not result or not annotated or not unannotated:
+    if status != 0 or not result or not tree or not annotated or not unannotated:
         cannot_run(NAME, args.out, f"the {name} power session failed ({last_line(text)}), see {log_path}")
     total, macro, pad, clock = (float(value) for value in result.groups())
     pins = int(annotated.group(1)) + int(unannotated.group(1))
@@ -175,7 +203,7 @@ for name in RUNS:
     lines += [f"{name}_window_ns {window['start']:.3f} {window['end']:.3f}", f"{name}_total_mw {1000 * total:.4f}",
               f"{name}_macro_mw {1000 * macro:.4f}", f"{name}_pad_mw {1000 * pad:.4f}",
               f"{name}_clock_mw {1000 * clock:.4f}", f"{name}_cell_mw {1000 * cell_power:.4f}",
-              f"{name}_annotated_pct {100 * share:.2f}"]
+              f"{name}_annotated_pct {100 * share:.2f}", f"{name}_tree_buffers {tree.group(1)}"]
 
 # Divide the idle run by the workload
 if figures["workload"] <= 0:
@@ -183,6 +211,6 @@ if figures["workload"] <= 0:
 ratio = 100.0 * figures["idle"] / figures["workload"]
 lines += [f"idle_share_pct {ratio:.3f}", f"limit_pct {args.max_pct}", *[f"miss {miss}" for miss in bench_failures]]
 figure = (f"{ratio:.2f} % ({1000 * figures['idle']:.3f} of {1000 * figures['workload']:.3f} mW standard-cell power) "
-          f"on {netlist_path}")
+          f"on {netlist_path}{' (estimate: no SPEF, wires estimated from placement)' if spef_path == '-' else ''}")
 reasons = ([f"over {args.max_pct:g} %"] if ratio > args.max_pct else []) + bench_failures
 finish(NAME, args.out, not reasons, figure, "; ".join(reasons), lines)

@@ -38,18 +38,23 @@ proc setting {name default} {
 }
 set def [setting POWER_DEF $figure(def)]
 set spef $figure(parasitics)
+set estimate [expr {$spef eq "placement estimate"}]
 set vcd [setting POWER_VCD [file rootname $figures]/$run.vcd]
 set scope [setting POWER_SCOPE power_trace/bench/dut]
 set reference_total [expr {$figure(${run}_total_mw) / 1000.0}]
 set period [expr {$figure(period_ns) * 1e-9}]
-foreach path [list $def $spef $vcd] {
+set macro_adders {}
+if {[info exists figure(macro_adder_mw)]} {
+  set macro_adders $figure(macro_adder_mw)
+}
+foreach path [concat $def [expr {$estimate ? {} : $spef}] $vcd] {
   if {![file readable $path]} {
     cannot_run "there is no $path"
   }
 }
 
 # Refuse a layout rebuilt after its wires or its trace
-if {[file mtime $spef] < [file mtime $def]} {
+if {!$estimate && [file mtime $spef] < [file mtime $def]} {
   cannot_run "$spef is older than $def"
 }
 if {[file mtime $vcd] < [file mtime $def]} {
@@ -67,15 +72,51 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/$macro_master.lib
 
-# Read the functional constraints, the wires and the trace
-# The constraints drop their early macro latency behind the clock tree.
-set clock_tree_built 1
+# Read the functional constraints for the drivers, loads and constants of the ports
+# With wires from a layout the constraints drop their early macro latency.
+set clock_tree_built [expr {!$estimate}]
 foreach sdc $figure(sdc) {
   say "reading $sdc"
   read_sdc $sdc
 }
-set_propagated_clock [all_clocks]
-read_spef $spef
+
+# Read the wires
+if {$estimate} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  say "no SPEF: wires estimated from placement, so every figure below is an estimate"
+} else {
+  read_spef $spef
+}
+
+# Find the clock ports and whether a tree drives them
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set clock_ports [lsort -unique $clock_ports]
+set tree_buffers 0
+foreach port $clock_ports {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction==input"] {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+      incr tree_buffers
+    }
+  }
+}
+
+# Take the clocks out once a tree is built, so that the trace gives every clock pin its activity
+# With a clock in the session the ungated network takes twice the SDC frequency and ignores the
+# trace, whose clock the simulator's 1 ps step stretches (0.944 ns for 0.943 ns). Before the tree
+# the clocks stay ideal.
+if {$tree_buffers} {
+  delete_clock -all
+  say "clock tree found at [join $clock_ports {, }]; clocks taken out of the session"
+} else {
+  say "no clock tree at [join $clock_ports {, }]: the clocks stay ideal, and the tree's power is missing"
+}
 say "reading $vcd under $scope"
 read_vcd -scope $scope $vcd
 
@@ -91,9 +132,19 @@ set pins [expr {$from_trace + $unannotated}]
 set share [expr {$pins ? double($from_trace) / $pins : 0.0}]
 say [format "%d of %d pins annotated from the trace (%.1f %%)" $from_trace $pins [expr {100 * $share}]]
 if {$share < $least_annotated} {
-  cannot_run [format "the trace annotates %.1f %% of the pins, under %.0f %%; check the scope %s" \
+  cannot_run [format "the trace annotates %.1f %% of the pins, under %.0f %%; it was made on another netlist, or not under %s" \
                 [expr {100 * $share}] [expr {100 * $least_annotated}] $scope]
 }
+
+# Count the pins by the source of the activity that the power is computed with
+foreach pin [get_pins -hierarchical *] {
+  incr origin_count([lindex [get_property $pin activity] 2])
+}
+set origins {}
+foreach kind [lsort [array names origin_count]] {
+  lappend origins "$kind $origin_count($kind)"
+}
+say "activity of the pins by source: [join $origins {, }]"
 
 proc density {object} {
   return [lindex [get_property $object activity] 0]
@@ -145,13 +196,7 @@ say "[llength $cells] cells with a power model"
 # Walk each clock from its port through the tree, the gates and their trees
 # Tree cells that feed a gate are above it, and the rest of the ungated tree
 # is a branch. Every sink keeps the gate it sits behind.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-foreach port [lsort -unique $clock_ports] {
+foreach port $clock_ports {
   set root_density($port) [density [get_ports $port]]
   set queue [list [list [get_nets -of_objects [get_ports $port]] "" "" $port]]
   while {[llength $queue]} {
@@ -412,6 +457,10 @@ foreach name $cells {
   add group_sum $group($name) $power
   add unit_sum [expr {$group($name) eq "macros" ? "macros" : $unit($name)}] $power
   add cross_sum $unit($name)/$group($name) $power
+  incr master_count($master($name))
+  if {$group($name) in {clock_tree_above_gates clock_tree_ungated clock_gates clock_tree_below_gates}} {
+    add domain_sum $clock_domain($name)/$group($name) $power
+  }
   if {[info exists sinks($name)]} {
     add leaf_sum leaves $power
     set leaf_sinks [expr {[info exists leaf_sinks] ? $leaf_sinks + $sinks($name) : $sinks($name)}]
@@ -440,6 +489,16 @@ set design_total [lindex $design 3]
 set macro_total [lindex $design 19]
 set pad_total [lindex $design 23]
 set cell_total [expr {$design_total - $macro_total - $pad_total}]
+
+# Add the power that the limits state for each macro on top of its Liberty figure
+set adder_total 0.0
+set adder_text {}
+foreach {adder_master adder_mw} $macro_adders {
+  set adder_count [expr {[info exists master_count($adder_master)] ? $master_count($adder_master) : 0}]
+  set adder_total [expr {$adder_total + $adder_count * $adder_mw / 1000.0}]
+  lappend adder_text "$adder_count $adder_master at $adder_mw mW"
+}
+set macro_with_adder [expr {$macro_total + $adder_total}]
 
 proc mw {watts} {
   return [format "%.4f" [expr {1000.0 * $watts}]]
@@ -592,6 +651,56 @@ proc main_load {net} {
   return $best
 }
 
+# Name a source or sink by its bank, unit or port, with the indices left out
+proc coarse {key} {
+  if {[regexp {^\S+ \(\S+ in (\S+)\)$} $key -> unit]} {
+    return "logic in $unit"
+  }
+  if {[string match "port *" $key]} {
+    return $key
+  }
+  return [regsub -all {[0-9]+} $key {*}]
+}
+
+# Follow a buffer forward through buffers and inverters to the cells or ports that most of its loads reach
+proc sink_of {name} {
+  global object sink_cache
+  if {[info exists sink_cache($name)]} {
+    return $sink_cache($name)
+  }
+  set sink_cache($name) loop
+  set net [get_property [lindex [get_pins -of_objects $object($name) -filter "direction==output"] 0] net]
+  set keys {}
+  if {$net ne "NULL" && $net ne ""} {
+    foreach port [get_ports -quiet -of_objects $net] {
+      lappend keys "port [regsub {\[[0-9]+\]$} [get_full_name $port] {}]"
+    }
+    foreach pin [load_pins $net] {
+      set inst [get_property $pin instance]
+      set load [get_full_name $inst]
+      if {![info exists object($load)]} {
+        continue
+      }
+      if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+        lappend keys [sink_of $load]
+      } else {
+        lappend keys [coarse [describe $load]]
+      }
+    }
+  }
+  set best unloaded
+  set best_count 0
+  foreach key $keys {
+    set count [incr votes($key)]
+    if {$count > $best_count} {
+      set best $key
+      set best_count $count
+    }
+  }
+  set sink_cache($name) $best
+  return $best
+}
+
 # Rank the buffers and logic by switching power and sum it by source
 say "tracing the switching of buffers and logic"
 set moving_cells {}
@@ -611,6 +720,16 @@ foreach name $cells {
 }
 set moving_cells [lsort -real -decreasing -index 1 $moving_cells]
 set sources [by_total source_sum]
+
+# Sum the data buffers by the bank or port that drives them and the one that they reach
+say "following the data buffers from source to sink"
+foreach name $cells {
+  if {$group($name) ne "other_buffers"} {
+    continue
+  }
+  add route_sum "[coarse [source_of $name]] -> [sink_of $name]" $cell_power($name)
+}
+set routes [by_total route_sum]
 set top_lines {}
 foreach entry [lrange $moving_cells 0 [expr {$top_count - 1}]] {
   set name [lindex $entry 0]
@@ -660,9 +779,25 @@ foreach pattern $fanin_patterns {
 set fanin_keys [lsort [array names fanin_sum]]
 
 # Print the tables
+set domain_keys [lsort [array names domain_sum]]
+set notes {}
+if {$estimate} {
+  lappend notes "estimate: no SPEF, wires estimated from placement"
+}
+if {!$tree_buffers} {
+  lappend notes "no clock tree, so the tree's power is missing and the clock pins are at ideal slew"
+}
 puts ""
 puts "$run: power in mW at SS, % of the standard-cell total [mw $cell_total] mW"
+foreach note $notes {
+  puts "  $note"
+}
+puts [format "macros: %s mW from Liberty, %s mW with the stated adder (%s)" [mw $macro_total] [mw $macro_with_adder] \
+        [expr {[llength $adder_text] ? [join $adder_text {, }] : {none stated}}]]
+puts [format "total: %s mW from Liberty, %s mW with the macro adder" [mw $design_total] \
+        [mw [expr {$design_total + $adder_total}]]]
 print_table "group" group_sum $groups
+print_table "clock tree and gates by domain" domain_sum $domain_keys
 print_table "unit" unit_sum $units
 print_table "register bank (top 30)" bank_sum [lrange $banks 0 29]
 print_table "gate bank / group" gate_sum $gate_keys
@@ -693,6 +828,7 @@ foreach key [lsort [array names gate_open]] {
 if {[llength $fanin_keys]} {
   print_table "cone in front of $fanin_ends pins ($fanin_patterns)" fanin_sum $fanin_keys
 }
+print_table "data buffers by source -> sink (top 20)" route_sum [lrange $routes 0 19]
 puts ""
 puts [format "%-58s %6s %9s" "source of buffer and logic switching (top 20)" cells "switching"]
 foreach key [lrange $sources 0 19] {
@@ -732,10 +868,14 @@ set lines [list "run $run" "figures $figures" "def $def" "parasitics $spef" "tra
              [format "annotated_pct %.2f" [expr {100 * $share}]] "design_total_mw [mw $design_total]" \
              "macro_mw [mw $macro_total]" "pad_mw [mw $pad_total]" "cell_total_mw [mw $cell_total]" \
              "reference_total_mw [mw $reference_total]" "group_sum_mw [mw $group_total]" \
-             "unit_sum_mw [mw $unit_total]"]
+             "unit_sum_mw [mw $unit_total]" "macro_adder_mw [mw $adder_total]" \
+             "macro_with_adder_mw [mw $macro_with_adder]" "total_with_adder_mw [mw [expr {$design_total + $adder_total}]]" \
+             "estimate [expr {$estimate ? "placement" : "none"}]" "clock_tree [expr {$tree_buffers ? "built" : "none"}]" \
+             "activity_sources [join $origins { }]"]
 set lines [concat $lines [table_lines group_sum group $groups] [table_lines unit_sum unit $units] \
              [table_lines bank_sum bank $banks] [table_lines gate_sum gate $gate_keys] \
-             [table_lines cross_sum unit_group $cross_keys]]
+             [table_lines cross_sum unit_group $cross_keys] [table_lines domain_sum domain $domain_keys] \
+             [table_lines route_sum route $routes]]
 lappend lines [format "leaves cells %d sinks %d total_mw %s per_sink_uw %.3f" $leaf_count $leaf_sinks \
                  [mw $leaf_total] $per_sink]
 lappend lines "moving_inputs [join $moving { }]"
@@ -761,5 +901,8 @@ foreach entry $top_lines {
   lappend lines [format "top %s master %s group %s switching_uw %.3f toggles %.4f loads %d source %s load %s" $name \
                    $cell_master $cell_group [expr {1e6 * $switching}] $toggles $load_count $source $load]
 }
-finish [expr {[llength $misses] == 0}] "$run [mw $cell_total] mW standard-cell power in [llength $groups] groups" \
-  [join $misses "; "] $lines
+set summary "$run [mw $cell_total] mW standard-cell power in [llength $groups] groups"
+if {[llength $notes]} {
+  append summary " ([join $notes {; }])"
+}
+finish [expr {[llength $misses] == 0}] $summary [join $misses "; "] $lines
