@@ -4,14 +4,11 @@ set flow_corners {slow fast typical}
 set clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
-load_step $results/6_final.odb
+load_routed_step $results/6_final.odb $results/6_final.def
 set block [ord::get_db_block]
 
 # Time the shift paths too
 time_shift_paths
-
-# Time the extracted wires
-extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 set summary [timing_summary routed]
 
 # Note every cell's master and place, so that only new and changed cells move
@@ -21,12 +18,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair the last slew, setup and hold misses. Hold is padded to a wider
-# margin here, because sign-off reads the fast corner about 4 ps worse than
-# this extraction does.
+# Repair the last slew, setup and hold misses. The margins cover what
+# sign-off reads worse than this timing, which with the router's extraction
+# is about 5 ps of hold at the fast corner.
 global_route -start_incremental
 repair_limits
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 
 # Pad the hold ends that the repair left with a delay cell before the pin
@@ -86,13 +83,18 @@ write_verilog $results/final.v
 lappend summary "eco          $changed cells new, resized or moved, $padded hold ends padded by hand, $violations route violations"
 lappend summary "antennas     [check_antennas -report_file $reports/eco_antennas.txt] violations"
 lappend summary "wiring       [check_metal_wiring] faults by metal alone"
-extract_for_timing -ext_model_file $platform/rcx_patterns.rules
+time_routed_wires $results/final.def
 lappend summary {*}[timing_summary eco] {*}[cell_summary eco]
 foreach corner $flow_corners {
   lappend summary {*}[clock_summary $corner]
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/eco_setup.txt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/eco_hold.txt
+
+# Time the result again in one session a corner
+if {$routed_parasitics eq "openroad"} {
+  lappend summary {*}[corner_timing_summary closing $results/final.def]
+}
 
 set output [open $reports/eco_summary.txt w]
 puts $output [join $summary \n]

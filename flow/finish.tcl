@@ -27,7 +27,7 @@ lappend summary "wiring       [check_metal_wiring] faults by metal alone"
 lappend summary "antennas     [check_antennas -report_file $reports/final_antennas.txt] violations"
 
 # Time the extracted wires at every corner
-extract_for_timing -ext_model_file $platform/rcx_patterns.rules
+time_routed_wires $results/6_final.def
 lappend summary {*}[timing_summary final] {*}[cell_summary final]
 foreach corner $flow_corners {
   lappend summary {*}[clock_summary $corner]

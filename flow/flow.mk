@@ -87,7 +87,8 @@ route: cts
 # Antenna check, fill, spare map and the A0 views
 finish: route
 	@$(STAGE) finish -l $(FLOW_LOGS)/6_1_finish.log \
-	  $(addprefix -i ,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC_ALL) flow/finish.tcl flow/stage_report.tcl $(FLOW_COMMON)) \
+	  $(addprefix -i ,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC_ALL) flow/finish.tcl flow/stage_report.tcl flow/extract_spef.tcl \
+	    $(FLOW_COMMON)) \
 	  -o $(FLOW_RESULTS)/6_final.odb -o $(FLOW_RESULTS)/6_final.def -o $(FLOW_RESULTS)/6_final.v \
 	  -o $(FLOW_REPORTS)/spares.txt -o $(FLOW_REPORTS)/final_summary.txt \
 	  -- $(FLOW_ENV) $(PNR) flow/finish.tcl
@@ -105,7 +106,8 @@ gds: finish
 # Repair ECO on the routed database, its GDS and the final picture
 eco: finish
 	@$(STAGE) eco -l $(FLOW_LOGS)/7_1_eco.log \
-	  $(addprefix -i ,$(FLOW_RESULTS)/6_final.odb $(FLOW_SDC_ALL) flow/eco.tcl flow/stage_report.tcl $(FLOW_COMMON)) \
+	  $(addprefix -i ,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_SDC_ALL) flow/eco.tcl flow/stage_report.tcl \
+	    flow/extract_spef.tcl flow/corner_timing.tcl $(FLOW_COMMON)) \
 	  -o $(FLOW_RESULTS)/final.odb -o $(FLOW_RESULTS)/final.def -o $(FLOW_RESULTS)/final.v \
 	  -o $(FLOW_REPORTS)/eco_summary.txt \
 	  -- $(FLOW_ENV) $(PNR) flow/eco.tcl

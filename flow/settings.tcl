@@ -106,8 +106,17 @@ foreach vt {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
+# Routed timing
+# The router's own extraction reads hold at the fast corner about 5 ps and
+# setup at the slow corner about 4 ps better than an OpenROAD extraction
+# with the platform's rules and via resistance, on the same routes. With
+# openroad, each routed DEF is extracted that way and its SPEF serves every
+# corner, and the ECO also times its result in one session a corner.
+set routed_parasitics router
+
 # ECO
 set eco_hold_cell HB1xp67_ASAP7_75t_R
+set eco_setup_margin 0
 
 # Stepping settings
 # A later stepping gives a file of its own, which is read after these and

@@ -84,6 +84,52 @@ proc repair_hold {{margin ""}} {
   set_dont_use $cells
 }
 
+# Read a routed step with the parasitics of its DEF. With openroad the
+# constraints are read after them, so that the port budgets count from the
+# clock arrival on the routed wires and not on the estimates.
+proc load_routed_step {odb def} {
+  global platform
+  if {$::routed_parasitics eq "router"} {
+    load_step $odb
+    extract_for_timing -ext_model_file $platform/rcx_patterns.rules
+    return
+  }
+  read_db $odb
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  time_routed_wires $def
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Time the routed wires of a layout whose DEF has just been written
+proc time_routed_wires {def} {
+  if {$::routed_parasitics eq "router"} {
+    extract_for_timing -ext_model_file $::platform/rcx_patterns.rules
+    return
+  }
+  set name [file rootname $def]
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$name.spef \
+    openroad -no_splash -no_init -threads 4 -exit $::env(FLOW_DIR)/extract_spef.tcl > $name.extract.log 2>@1
+  read_spef $name.spef
+}
+
+# Time a routed layout in one session a corner and return a line for each
+proc corner_timing_summary {stage def} {
+  set lines {}
+  foreach corner {slow fast} {
+    set report $::reports/${stage}_$corner
+    puts "timing $stage at $corner in a session of its own"
+    exec env TIMING_CORNER=$corner TIMING_DEF=$def TIMING_SPEF=[file rootname $def].spef TIMING_REPORT=$report \
+      openroad -no_splash -no_init -threads 4 -exit $::env(FLOW_DIR)/corner_timing.tcl > $report.log 2>@1
+    set file [open $report.txt]
+    lappend lines [string trim [read $file]]
+    close $file
+  }
+  return $lines
+}
+
 proc stage_done {name} {
   puts "STAGE $name done in [expr {[clock milliseconds] / 1000 - $::stage_start}] s"
 }
