@@ -30,9 +30,10 @@ args = parser.parse_args()
 try:
     with open(args.design, encoding="utf-8") as handle:
         design = json.load(handle)
+    # A level's copy of design.json names its files from the project's root, a test case's from its own folder
     root = os.path.dirname(os.path.abspath(args.design))
-    sources = [os.path.join(root, path) for path in design["files"]]
-    includes = [os.path.join(root, path) for path in design.get("inc") or []]
+    sources = [path if os.path.isfile(path) else os.path.join(root, path) for path in design["files"]]
+    includes = [path if os.path.isdir(path) else os.path.join(root, path) for path in design.get("inc") or []]
 except (OSError, ValueError, KeyError, TypeError) as error:
     cannot_run(NAME, args.out, f"cannot read the RTL list from {args.design}: {error}")
 missing = [path for path in [*sources, args.harness, args.macro_model] if not os.path.isfile(path)]
