@@ -87,3 +87,59 @@ c0-early: c0-place
 # sign-off
 signoff-c0: c0-final c0-handoff c0-check-bumps
 	signoff run signoff/$(C0_LEVEL).toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Lockstep simulation of the C0 RTL against B1's, which drives both with
+# the same random stimulus and compares every port in every cycle, with
+# the invariants of the C0 write path. The short set runs in CI, the long
+# one gives the release record.
+C0_LOCKSTEP           := $(BUILD)/c0_lockstep
+C0_LOCKSTEP_JOBS      ?= $(THREADS)
+C0_LOCKSTEP_DEPTHS    ?= 1 2 3
+C0_LOCKSTEP_MODELS    := $(B1_DIR)/tb/cells/ICGx1_ASAP7_75t_R.v $(B1_DIR)/tb/fakeram_256x128.v
+C0_LOCKSTEP_RUNS      ?= random:101-104:300000 reset:105-106:300000 pulse_compare:5:60000 pulse_update:5:60000 \
+                         stream9:5:60000 stream17:5:60000 idle:9:60000
+C0_LOCKSTEP_LONG_RUNS ?= random:1001-1040:1000000 reset:1041-1060:1000000 pulse_compare:11-14:200000 \
+                         pulse_update:15-18:200000 stream9:21-22:200000 stream17:23-24:200000 idle:31-34:100000
+
+# Commands of a lockstep set: folder, C0 design.json, depths, runs,
+# time-out, then run_check's options
+c0_lockstep = $(SCRIPTS_RUN) c0_lockstep --timeout $(5) --log $(1)/c0_lockstep.log --out $(1)/c0_lockstep.txt $(6) -- \
+  python3 -B tests/c0_lockstep/run.py --b1 $(B1_DIR)/design.json --c0 $(2) --models $(C0_LOCKSTEP_MODELS) \
+  --simulator '$(SIM_FILELIST)' --depths $(3) --runs $(4) --jobs $(C0_LOCKSTEP_JOBS) --work $(1) --out $(1)/c0_lockstep.txt
+
+.PHONY: c0-lockstep c0-lockstep-long c0-lockstep-selftest
+
+c0-lockstep: b1-rtl c0-rtl
+	@rm -rf $(C0_LOCKSTEP)/short
+	@$(call c0_lockstep,$(C0_LOCKSTEP)/short,$(C0_DIR)/design.json,$(C0_LOCKSTEP_DEPTHS),$(C0_LOCKSTEP_RUNS),900)
+
+c0-lockstep-long: b1-rtl c0-rtl
+	@rm -rf $(C0_LOCKSTEP)/long
+	@$(call c0_lockstep,$(C0_LOCKSTEP)/long,$(C0_DIR)/design.json,$(C0_LOCKSTEP_DEPTHS),$(C0_LOCKSTEP_LONG_RUNS),14400)
+
+# Plant each mutant in a copy of the C0 RTL, and name a missing file in
+# a copy of its design.json. The check must refuse each of them, a mutant
+# at both depths through the count that it breaks. Each mutant gives its
+# name, that count and the mode of its runs, whose seed and cycles pass on
+# the C0 RTL itself.
+C0_LOCKSTEP_SELFTEST       := $(C0_LOCKSTEP)/selftest
+C0_LOCKSTEP_MUTANTS        := take:take_errors:random parity:parity_errors:random room:full_pushes:random \
+                              nopbus:still_moves:idle
+C0_LOCKSTEP_MUTANT_random  := random:2:40000
+C0_LOCKSTEP_MUTANT_idle    := idle:7:30000
+
+c0_lockstep_mutant = python3 -B tests/c0_lockstep/plant.py $(1) --design $(C0_DIR)/design.json --to $(C0_LOCKSTEP_SELFTEST)/$(1) \
+  && $(call c0_lockstep,$(C0_LOCKSTEP_SELFTEST)/$(1)/work,$(C0_LOCKSTEP_SELFTEST)/$(1)/design.json,1 3,$\
+  $(C0_LOCKSTEP_MUTANT_$(3)),900,--expect-fail '2 of 2 runs failed: .*$(2) in 2') || failed=$$((failed + 1));
+
+c0-lockstep-selftest: b1-rtl c0-rtl
+	@rm -rf $(C0_LOCKSTEP_SELFTEST) && mkdir -p $(C0_LOCKSTEP_SELFTEST)/missing
+	@failed=0; \
+	$(foreach mutant,$(C0_LOCKSTEP_MUTANTS),$(call c0_lockstep_mutant,$(word 1,$(subst :, ,$(mutant))),$\
+	  $(word 2,$(subst :, ,$(mutant))),$(word 3,$(subst :, ,$(mutant))))) \
+	sed -e 's#/llrb_slice.sv"#/llrb_slice_missing.sv"#' $(C0_DIR)/design.json > $(C0_LOCKSTEP_SELFTEST)/missing/design.json; \
+	$(call c0_lockstep,$(C0_LOCKSTEP_SELFTEST)/missing/work,$(C0_LOCKSTEP_SELFTEST)/missing/design.json,1,$\
+	  $(C0_LOCKSTEP_MUTANT_random),300,$\
+	  --expect-fail 'cannot run: there is no .*llrb_slice_missing.sv') || failed=$$((failed + 1)); \
+	echo "c0-lockstep-selftest: $$(($(words $(C0_LOCKSTEP_MUTANTS)) + 1 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
