@@ -85,3 +85,88 @@ none, and the test or run that covers it.
    of 41 and a request for 44 at distance 3 put 44
    first.", "medium", "Serial-number order of the numbers themselves. A head
    whose flit was acknowledged is dropped.", "``test=selective``"
+
+C0 stepping
+-----------
+
+The C0 plan (power and margin recovery on a full-layer layout of the B1
+function) was reviewed before its work began, and each architecture change
+of C0 was reviewed again by one reviewer before it was adopted: the write
+words that replace the holding-queue entries, and the split of the input
+payload gates.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 6, 38, 8, 30, 18
+
+   "DR-12", "The standard-cell baseline of B1 was taken as the sign-off's
+   140.0 mW less a macro figure from the project's power script on an
+   older layout, which differed from the sign-off by about 0.9 mW.", "high",
+   "The baseline is read from a sign-off power check of B1, and the power
+   groups script is brought within 0.1 mW of it on the same
+   database.", "run ``c0_power_baseline``: 41.998 mW from the sign-off,
+   41.986 mW from ``make power-groups``"
+   "DR-13", "The power levers were sized on an older layout. Its input hold
+   lever was spent at closure, and the tree lever compared the released
+   tree with a layout that broke the two-spare-flop rule.", "high", "Input
+   hold dropped as a lever. The tree growth traced to its cause before any
+   gain is counted, and the levers sized again by group on B1.", "run
+   ``c0_power_baseline`` (lever table), run ``c0_trials`` (tree trace and
+   each trial's power)"
+   "DR-14", "The flow read setup at SS about 7 ps better than the sign-off,
+   so a flow closed at +10 ps would sign off near +3 ps.", "high", "Causes
+   found (the router's extraction, and port budgets counted from clock
+   arrivals on placement wires). C0 extracts with OpenROAD, reads the
+   constraints after the parasitics, and repairs with margins of at least
+   the residual gap.", "run ``c0_correlation``: flow against sign-off on
+   the same routed databases, before and after"
+   "DR-15", "A0's flow reads the settings and scripts that C0 changes, so a
+   rebuilt A0 would differ and the B0 and B1 ECO scripts would run on
+   another database.", "high", "C0 has its own settings file, read after
+   A0's, and every new flow step is off at A0's values. The rebuilt A0
+   netlist and DEF are compared with release 1.0's
+   hashes.", "``make check-a0-release`` and its self-test on a DEF with
+   one coordinate moved, in CI and in the release run"
+   "DR-16", "The holding-queue gain assumed beats that pass straight
+   through an entry, but every streaming beat waits a cycle in one, and
+   moving the wait changes the room count.", "medium", "The wait moves into
+   write words in the slices, and the gain counts only after the depth runs
+   pass at 1, 2 and 3.", "``make c0-depth-bench``, in CI"
+   "C0-R1", "With three write words a slice at depth 3, one slot that starts
+   no flit in a full-rate stream (an almost-full pulse, a replay) leaves
+   the queue a flit deeper, and from then on every beat passes an entry,
+   so the saving is lost under real traffic.", "medium", "One write word
+   for each beat position (2, 4 and 6 at depths 1, 2 and 3) and no
+   entries.", "a directed run with almost-full pulses in each slot phase
+   counts 0 beats through an entry (the counter shows 99.9% on the
+   three-word version); ``make c0-lockstep``"
+   "C0-R2", "The macro write-data path gains a select level against a thin
+   B1 margin, and the word placement was not budgeted.", "medium", "The
+   take select is copied for each 32 bits, and the placed and routed C0
+   layout is timed.", "run ``c0_signoff_2``: setup at SS +72.9 ps, no
+   write-data path among the worst"
+   "C0-R3", "The specification gave every clock-gate enable at least 300 ps
+   of slack at SS, which B1 already missed on some gates.", "low", "The
+   specification states the measured enable budgets.", "specification,
+   section Clock gating and NOP handling"
+   "C0-R4", "Either slot phase of a stream occurs at every depth, not only
+   the one that the write-word count was derived from.", "low", "With one
+   word for each position the count no longer depends on the
+   phase.", "``make c0-lockstep``, depths 1 to 3, in CI"
+   "C0-G1", "Splitting the payload gates into groups of 32 does not shorten
+   the lead of the gate that sets the slack: a 32-bit half of a group that
+   the placer pulls east is nearly as spread as the whole, and the gains of
+   the trial draws came from an earlier enable and a smaller tree.", "medium",
+   "The split stays for its shallower trees where groups stay compact. A
+   fence for each gate beside its pins bounds the spread but cost hold
+   cells, area and port skew, and is not used. The sign-off of C0 is the
+   check.", "run ``c0_trials`` (fence trials), run ``c0_signoff_2``: the
+   payload gate path at +72.9 ps"
+   "C0-G2", "The trial figures compared placements whose clock trees fell
+   into two sizes, about 1,400 and 2,300 buffers, so before and after were
+   not matched.", "low", "Trials are listed with their tree
+   size.", "run ``c0_trials``"
+   "C0-G3", "The specification gave the payload enable the 300 ps slack
+   rule of the register enables.", "low", "The payload enable has its own
+   budget in the specification.", "specification, section Clock gating and
+   NOP handling"

@@ -3,7 +3,10 @@ Ammer-LLRB integration notes
 
 Ammer-LLRB is delivered as a hard block, ``llrb``, with its GDS, LEF,
 Liberty, netlist, SPEF and SDC. The die is 294.030 x 184.410 um, fixed at
-RTL freeze and kept by the B0 and B1 respins. The block uses every
+RTL freeze and kept by the B0 and B1 respins. The C0 stepping is a new
+layout on a die of 291.060 x 184.410 um. Its pins are on the same sides in
+the same order, the ARB/MUX and PHY pins at the same heights, and the pins
+of the south edge closer together by the 2.97 um of width that C0 lost. The block uses every
 layer up to M9, M1 to M7 for signals and M8 and M9 for its grid, so no chip
 signal can be routed over it. The ports and registers are specified in
 ``doc/interface.rst``.
@@ -65,8 +68,12 @@ Power
 
 The block draws about 140 mW at full load at SS, 98 mW of it in the
 macros and 42 mW in the standard cells (sign-off power check of run
-``a0_signoff_7``). The macro share is an estimate from a typical-only SRAM
-model. Its supply pins in the LEF are
+``a0_signoff_7``). C0 draws about 136 mW, 37.9 mW of it in the standard cells (run
+``c0_signoff_2``). The macro
+share is an estimate from a typical-only SRAM model. The sign-off adds the
+3 mW that the specification states for each macro to the macro's own
+Liberty power, about 3.1 mW, so the macro share and the static-drop figure
+rest on about twice the stated macro power. Its supply pins in the LEF are
 its M9 straps, 2 um wide, with each rail repeating every 8 um. Place the
 bumps, or the chip grid's connections, on these straps at a pitch of 40 um
 or less for each rail over the whole block, VDD and VSS in a checkerboard.
@@ -159,7 +166,10 @@ with the same recipe and the same check, and ``make b1-handoff`` writes
 the B1 views into ``build/b1/handoff/`` from the database of the B1 ECO.
 The three sets have the same file names, cell name, outline and pins, so
 the views of a later stepping take the place of the earlier ones at the
-top. Each view is written in a session of its own, and a
+top. ``make c0-handoff`` writes the C0 views into ``build/c0/handoff/``
+with the same recipe, file names and cell name. Their outline is C0's, so
+the block's place at the top and the chip's connections to the south pins
+must follow it. Each view is written in a session of its own, and a
 Liberty model and its SPEF file are written in a session that has only
 their corner loaded. With several corners in one session, the fast model
 would take the slow clock-to-output delays and hide hold misses at the top.

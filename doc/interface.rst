@@ -491,6 +491,12 @@ erratum below. Nothing else changes at the ports.
   is reached, and ``TIMEOUTS`` and ``STATUS`` bit 0 are set, as the
   section Replay timer states.
 
+C0 stepping
+-----------
+
+The C0 stepping is a new layout with the function of B1. Every port, every
+register and every rule of this document are those of B1, cycle for cycle.
+
 Errata
 ------
 
@@ -502,7 +508,7 @@ Errata
      - Steppings
      - Description and workaround
    * - Replay timer held off by stale headers
-     - A0, B0. Corrected in B1.
+     - A0, B0. Corrected in B1 and C0.
      - The timer does not expire in a slot that holds any acknowledge or
        NAK, including an acknowledge of ``ack`` itself and a stale
        acknowledge or NAK. A link partner that repeats an old acknowledge
@@ -517,7 +523,7 @@ Errata
        ``ack`` in ``POINTERS`` does not move and ``TIMEOUTS`` stays still
        for longer than ``REPLAY_TIMEOUT``.
    * - Replay timer at the largest limit
-     - A0, B0, B1. Not corrected.
+     - A0, B0, B1, C0. Not corrected.
      - With ``REPLAY_TIMEOUT`` at 0xFFFF the timer counts once past the
        limit and wraps to 0, so it is full for one cycle only. When that
        cycle is not the update stage of a slot, no expiry happens and the

@@ -278,7 +278,10 @@ each in front of at most 64 flops of one register, or of a few small
 registers that load together. A gate higher in the tree would race its
 enable against the clock root. Each enable comes from flops through at
 most seven cells, or from the beat type at the port for the input payload
-register, and has at least 300 ps of slack at the slow corner. Every gate
+register. An enable from flops kept at least 129 ps of setup slack at the
+slow corner in the routed B1 layout. The payload enable has the input
+budget less the lead of its gate's clock over the mean register arrival,
+and it set the worst setup path of A0 and B1 (+3.1 and +5.6 ps). Every gate
 whose register holds state that matters after reset is enabled while its
 domain is in reset, and ``scan_mode`` opens every gate.
 
@@ -554,6 +557,18 @@ the patched RTL, and B0 is signed off to the A0 limits with its own
 configuration, a ``[frozen]`` table and its own targets. A layer XOR
 against the A0 GDS must show no difference below M1.
 
+C0 stepping
+-----------
+
+C0 is a full-layer stepping with the function of B1, laid out again for
+power and setup margin. Two things change in the plan above
+(Ammer-LLRB C0 stepping). Each slice holds one write word for every beat
+position of the holding queue, and a data beat loads straight from the
+ingress into its word, so the holding queue keeps no payload and the slice
+write register goes. The ingress payload register is gated in 32 groups of
+32 flops. The ports, registers, room count, slot loop, replay path and
+merger are those of B1, and C0 has its own flow settings, read after A0's.
+
 Known weaknesses
 ----------------
 
@@ -601,6 +616,17 @@ Known weaknesses
   cycles. The words that the slice then moves fall in idle slots, which
   the merger never loads, and the macros ignore the raised write enable
   while their chip enable is low.
+- In C0 the write bus carries the pushed word itself, and its sequence
+  number bits and beat 1 top bits are selected by ``last_q``, which follows
+  ``arb_last`` in every cycle without a stall, also while ``arb_valid`` is
+  low. After a core reset ``open_seq_q`` keeps its old value, so until the
+  first beat 0 is taken, and after a data flit until the next beat 0, an
+  ARB/MUX that moves ``arb_last`` with ``arb_valid`` low toggles those bus
+  bits. No word loads and no port changes, so it costs power only. The
+  long lockstep set (``make c0-lockstep-long``) checks that the bus holds
+  still on NOP traffic and fails two of its 228 runs on it. In the
+  testbench's idle window the bus holds still, so the idle power figure
+  does not include it.
 - A fault in the hold path of the AXI read address register, such as
   ``read_address_q[6]`` cleared in every cycle without a handshake, shows
   at no port. The read data register loads only in the cycle after the
