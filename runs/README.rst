@@ -187,6 +187,33 @@ stock block. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 7,866
+   * - ``c0_trials``, trials 0 to 4r of the C0 layout
+     - ``6af18fd`` to ``98ee9bf`` with trial patches
+     - routed, GDS, ``--only power`` (trials 0 and 3 also timing)
+     - +25.2 to +72.9 (flow)
+     - 0
+     - -1.7 to +2.6
+     - 0
+     - -
+     - 7,300 to 7,811
+   * - ``c0_signoff_1``, C0, disk full during the fault builds
+     - ``98ee9bf``
+     - C0 layout, GDS, sign-off
+     - +72.9
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 7,336
+   * - ``c0_signoff_2``, C0
+     - ``98ee9bf``
+     - C0 layout, GDS, sign-off
+     - +72.9
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 7,336
 
 Records
 -------
@@ -203,6 +230,18 @@ Records
 - ``b1_signoff_2.rst``: the B1 sign-off of that layout, with the moved
   inputs, the worst paths and the first run's misses (``b1_signoff_1``),
   and its report lines in ``b1_signoff_2.txt``
+- ``c0_power_baseline.rst``: the B1 power check, the power-groups script
+  against it, and the C0 levers sized on B1
+- ``c0_correlation.rst``: the flow's timing against the sign-off's on the
+  same databases, its causes and the C0 margins
+- ``c0_trials.rst``: the C0 trial layouts, their power and timing, and the
+  payload-gate fence trials
+- ``c0_signoff_2.rst``: the C0 sign-off that passed, with the first run's
+  miss, the before-and-after table against B1, the five worst paths, and
+  its report lines in ``c0_signoff_2.txt``
+- ``llrb_c0.png``, ``llrb_c0_floorplan.png``, ``llrb_c0_spares.txt``: the
+  routed and floorplan pictures and the spare map of the C0 layout of
+  ``98ee9bf``
 - ``release_1_1.rst``: the clean-checkout release run of commit
   ``0a6506e`` for A0, B0 and B1, the seed draws of all three and what each
   survivor of release 1.0's draws got, with the report lines in
@@ -232,8 +271,9 @@ Records
 - ``b0_signoff_2.rst``: the B0 sign-off that passed, with the first
   run's miss, and its report lines in ``b0_signoff_2.txt``
 - ``signoff.csv``: the main figures of ``a0_signoff_7`` (rows ``llrb``),
-  ``b0_signoff_4`` (rows ``llrb_b0``) and ``b1_signoff_2`` (rows
-  ``llrb_b1``), written by the sign-off's ``--record``
+  ``b0_signoff_4`` (rows ``llrb_b0``), ``b1_signoff_2`` (rows
+  ``llrb_b1``) and ``c0_signoff_1`` (rows ``llrb_c0``), written by the
+  sign-off's ``--record``
 - ``llrb_a0_spares.txt``: the A0 spare-cell map, every cluster with its
   cells, masters and places, a copy of ``reports/spares.txt`` that the
   finishing stage (``flow/finish.tcl``) writes, from the layout of commit

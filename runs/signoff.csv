@@ -56,3 +56,23 @@ llrb_b1,setup_slack_ns,0.005554
 llrb_b1,synth_cells,28763
 llrb_b1,timed_endpoints,61098
 llrb_b1,wire_length_um,889326
+llrb_c0,bench_flit_cycles,2
+llrb_c0,bench_idle_end_ns,1593.47
+llrb_c0,bench_idle_start_ns,265.264
+llrb_c0,bench_replay_latency,8
+llrb_c0,bench_workload_end_ns,2287.31
+llrb_c0,bench_workload_start_ns,399.312
+llrb_c0,cell_area_um2,7335.65
+llrb_c0,cell_power_mw,37.9179
+llrb_c0,core_area_um2,51639
+llrb_c0,die_area_um2,53674.4
+llrb_c0,excepted_endpoints,68
+llrb_c0,exceptions,10
+llrb_c0,hold_slack_ns,0.002571
+llrb_c0,max_delays_ns,2.829
+llrb_c0,period_ns,0.943
+llrb_c0,power_mw,135.965
+llrb_c0,setup_slack_ns,0.072864
+llrb_c0,synth_cells,26772
+llrb_c0,timed_endpoints,57826
+llrb_c0,wire_length_um,858976
