@@ -17,7 +17,7 @@ from checks import cannot_run, fill_command, finish, say
 
 NAME = "c0_lockstep"
 TOP = "c0_lockstep"
-HELPERS = ["c0_lockstep_macro.sv", "c0_lockstep_parity.sv", "c0_lockstep_write_path.sv"]
+PARTS = ["c0_lockstep_macro.sv", "c0_lockstep_parity.sv", "c0_lockstep_write_path.sv"]
 DEPTH_LINE = re.compile(r"^(  parameter int HOLD_FLITS = )\d+;$", re.M)
 
 # Counts of the result line that fail a run, and those that it reports
@@ -98,9 +98,9 @@ try:
     c0_sources, c0_includes = read_sources(args.c0)
 except (OSError, ValueError, KeyError, TypeError) as error:
     cannot_run(NAME, args.out, f"cannot read the RTL lists: {error}")
-helpers = [os.path.join(HERE, name) for name in HELPERS]
+parts = [os.path.join(HERE, name) for name in PARTS]
 top_source = os.path.join(HERE, f"{TOP}.sv")
-missing = [path for path in [*b1_sources, *c0_sources, *args.models, *helpers, top_source] if not os.path.isfile(path)]
+missing = [path for path in [*b1_sources, *c0_sources, *args.models, *parts, top_source] if not os.path.isfile(path)]
 missing += [path for path in [*b1_includes, *c0_includes] if not os.path.isdir(path)]
 if missing:
     cannot_run(NAME, args.out, f"there is no {missing[0]}")
@@ -153,7 +153,7 @@ for depth in args.depths:
     with open(listings[depth], "w", encoding="utf-8") as handle:
         for include in sorted(set(b1_includes + c0_includes)):
             handle.write(f"+incdir+{include}\n")
-        for source in [*args.models, *b1_copies, *c0_sources, *helpers, top_copy]:
+        for source in [*args.models, *b1_copies, *c0_sources, *parts, top_copy]:
             handle.write(os.path.abspath(source) + "\n")
     say(NAME, f"HOLD_FLITS {depth}: file list {listings[depth]}")
 
