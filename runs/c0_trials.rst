@@ -58,3 +58,25 @@ on the payload inputs, up to 3.1% of cell area, and port-register skew of
 up to 42.6 ps against the 47 ps limit, and one of the three draws got the
 larger tree (2,316 buffers). With the power goal the nearer one, the
 fence is not used, and its flow change was not committed.
+
+Write bus on NOP traffic
+------------------------
+
+After the release run of release 1.2 had started on commit ``a44392b``, a
+candidate fix of the write-bus toggle on NOP traffic (specification, Known
+weaknesses) was simulated on a copy of the C0 RTL and not laid out. It
+changes one condition in the ingress: ``last_q`` and ``header_q`` load
+only when ``~stall & arb_valid``, in place of ``~stall``, so that the
+selects of the pushed word hold while ``arb_last`` moves with
+``arb_valid`` low. The lockstep set against B1 (``make c0-lockstep-long``
+with the runs ``idle:31-34:100000 reset:1041-1044:1000000
+random:1001-1004:1000000`` at depths 1 to 3) gave 0 port mismatches and 0
+invariant errors in all 36 runs, and the write bus moved 0 to 2 times in
+each idle run's NOP-only window, against 494 and 602 times in the two
+failing runs of the C0 RTL. Four of the 36 runs still fail the check,
+against two of the same runs on the C0 RTL. Read from the RTL, and not
+traced in a waveform, the remaining moves are the one change of the
+selects when the first NOP beat 0 after a data flit is taken, which the C0
+RTL makes earlier, when ``arb_last`` falls with ``arb_valid`` low. A bus that stays still across that beat needs a select
+register that only data beats load. The fix is left for a later stepping;
+release 1.2 keeps the C0 RTL of commit ``98ee9bf``.
