@@ -638,6 +638,14 @@ Known weaknesses
   register, with its gate held open, reloads its own value. The load
   changes only a value of 0, which the register never holds after the
   core reset. These faults stay survivors of the mutant check.
+- A fault that changes one bit of a slice's macro address the same way in
+  every access, such as bit 2 of ``beat_seq`` inverted where
+  ``u_slice1.address_q`` loads, moves that slice's words to other rows of
+  its macros. The slice reads and writes through the same register, so
+  every word is read back from the row it was written to, and no port
+  shows the fault. It stays a survivor of the default mutant draw in every
+  stepping. This follows from the RTL (``address_q`` is the only address of
+  the slice's four macros); no side-by-side run was made for it.
 - A screen of 734 one-line changes to the ingress against every testbench
   run found some that pass all runs: a stall taken from ``ready_q`` in
   place of the seen grant, and ``ready_seen_q`` or ``taken`` in place of
