@@ -234,14 +234,19 @@ Records
   against it, and the C0 levers sized on B1
 - ``c0_correlation.rst``: the flow's timing against the sign-off's on the
   same databases, its causes and the C0 margins
-- ``c0_trials.rst``: the C0 trial layouts, their power and timing, and the
-  payload-gate fence trials
+- ``c0_trials.rst``: the C0 trial layouts, their power and timing, the
+  payload-gate fence trials and the simulated candidate fix of the write
+  bus on NOP traffic
 - ``c0_signoff_2.rst``: the C0 sign-off that passed, with the first run's
   miss, the before-and-after table against B1, the five worst paths, and
   its report lines in ``c0_signoff_2.txt``
 - ``llrb_c0.png``, ``llrb_c0_floorplan.png``, ``llrb_c0_spares.txt``: the
   routed and floorplan pictures and the spare map of the C0 layout of
   ``98ee9bf``
+- ``release_1_2.rst``: the clean-checkout release run of commit
+  ``a44392b`` for A0, B0, B1 and C0, and the C0 seed draws with what each
+  survivor is, with the report lines in ``release_1_2_a0.txt``,
+  ``release_1_2_b0.txt``, ``release_1_2_b1.txt`` and ``release_1_2_c0.txt``
 - ``release_1_1.rst``: the clean-checkout release run of commit
   ``0a6506e`` for A0, B0 and B1, the seed draws of all three and what each
   survivor of release 1.0's draws got, with the report lines in
