@@ -19,8 +19,10 @@ netlist and DEF equal to release 1.0's hashes. The B0 and B1 routed DEF
 files and netlists, and the C0 netlist at synthesis, placed DEF, routed
 DEF and routed netlist, are byte for byte those of the working build that
 runs ``b0_signoff_4``, ``b1_signoff_2`` and ``c0_signoff_2`` read. The
-C0 GDS file differs from the working build's, and was not compared layer
-by layer. Report lines are in ``release_1_2_a0.txt``,
+C0 GDS file differs from the working build's only in the time stamps of
+its library and structure headers: with those left out, both files hold
+the same 11,797,078 records (a one-off comparison of the records, whose
+script is not kept in the project). Report lines are in ``release_1_2_a0.txt``,
 ``release_1_2_b0.txt``, ``release_1_2_b1.txt`` and ``release_1_2_c0.txt``.
 
 .. code-block:: text
