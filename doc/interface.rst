@@ -322,10 +322,17 @@ Replay timer
 The timer counts ``core_clk`` cycles while at least one sent flit is
 unacknowledged. It restarts from zero on every acknowledge or NAK that
 frees a flit and whenever a replay pass starts, and it is held from the
-start of a pass until the last flit of the pass has been chosen. When it reaches ``REPLAY_TIMEOUT``, every sent
-unacknowledged flit is replayed as for a NAK of ``ack``, and the timeout
-counter and status bit are set. A NAK and an expiry in the same slot
-give one pass, which is the NAK's, and ``TIMEOUTS`` does not count it.
+start of a pass until the last flit of the pass has been chosen. When it
+reaches ``REPLAY_TIMEOUT``, every sent unacknowledged flit is replayed as
+for a NAK of ``ack``, and the timeout counter and status bit are set. A
+NAK and an expiry in the same slot give one pass, which is the NAK's, and
+``TIMEOUTS`` does not count it.
+
+The first beat of a timeout replay reaches the pins no sooner than
+``REPLAY_TIMEOUT`` minus 10 cycles after the header or pass start that
+last restarted the timer, and no later than ``REPLAY_TIMEOUT`` plus 16
+cycles after it, plus the cycles in which ``phy_tx_almost_full`` holds
+the port.
 
 Every go-back-N pass, from a NAK or a timeout, adds one to the count of
 replays without progress, which saturates at 15. An acknowledge or NAK that
@@ -497,6 +504,27 @@ C0 stepping
 The C0 stepping is a new layout with the function of B1. Every port, every
 register and every rule of this document are those of B1, cycle for cycle.
 
+C1 stepping
+-----------
+
+The C1 stepping is a metal-only respin of C0. It corrects the replay
+timer at the largest limit and changes nothing else at the ports. With
+``REPLAY_TIMEOUT`` at 0xFFFE or less, written at any time, C1 is C0 cycle
+for cycle.
+
+- The timer never counts past 0xFFFF. With ``REPLAY_TIMEOUT`` at 0xFFFF it
+  stays full from the cycle after it reaches 0xFFFF until it restarts, so
+  the timeout replay comes within the bound of section Replay timer, as
+  for every other limit.
+- The timer compares its count with the limit that the register holds in
+  each cycle, and a new limit never changes the count. A limit written
+  while the timer runs or is full takes effect once the write reaches the
+  core domain. If the new limit is at or below the count, the timer is
+  full and expires in the next slot that can take an expiry. If it is
+  above the count, the timer counts on from where it stands and expires
+  when the count reaches the new limit. In earlier steppings the same rule
+  holds for limits of 0xFFFE and less.
+
 Errata
 ------
 
@@ -523,7 +551,7 @@ Errata
        ``ack`` in ``POINTERS`` does not move and ``TIMEOUTS`` stays still
        for longer than ``REPLAY_TIMEOUT``.
    * - Replay timer at the largest limit
-     - A0, B0, B1, C0. Not corrected.
+     - A0, B0, B1, C0. Corrected in C1.
      - With ``REPLAY_TIMEOUT`` at 0xFFFF the timer counts once past the
        limit and wraps to 0, so it is full for one cycle only. When that
        cycle is not the update stage of a slot, no expiry happens and the

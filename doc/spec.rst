@@ -569,6 +569,27 @@ write register goes. The ingress payload register is gated in 32 groups of
 32 flops. The ports, registers, room count, slot loop, replay path and
 merger are those of B1, and C0 has its own flow settings, read after A0's.
 
+C1 stepping
+-----------
+
+C1 is a metal-only respin of the routed C0 database (Ammer-LLRB C1
+respin). It corrects the replay timer at a ``REPLAY_TIMEOUT`` of 0xFFFF
+(Ammer-LLRB interface, section C1 stepping) and holds the write bus still
+on NOP traffic. The timer's increment is blocked while ``timer_q`` is
+0xFFFF, so the timer stops there and stays full until the update stage
+restarts it. Below that value the timer counts as in C0.
+
+The write bus may change only at a core reset and in a cycle in which a
+data beat is pushed. Every term that feeds it therefore loads only on
+data beats. ``open_seq_q`` loads on a data beat 0 (``data0``) instead of
+every accepted beat 0, and both bus selects come from ``payload_last_q``,
+which takes ``arb_last`` whenever the payload register loads, so it always
+describes the beat in the payload register. On a data beat pushed it
+equals ``last_q``, and ``open_nop_q`` is low on a data beat 1, so the
+pushed word is that of C0. A beat 1 with no open flit, the rest of a flit
+cut by a core reset, still loads the payload register and moves the bus,
+as in C0, and is then dropped.
+
 Known weaknesses
 ----------------
 
