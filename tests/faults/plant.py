@@ -4,8 +4,9 @@ import sys
 from pathlib import Path
 
 # Each fault replaces one line of the patched RTL in the copy of the
-# stepping that its name begins with (build/b0/rtl or build/b1/rtl), or of
-# the stepping given after the name (c0 takes the B1 faults)
+# stepping that its name begins with (build/b0/rtl, build/b1/rtl or
+# build/c1/rtl), or of the stepping given after the name (c0 takes the B1
+# faults)
 FAULTS = {
     "b0_repeat_ignores_valid": (
         "llrb_header_decoder.sv",
@@ -41,6 +42,31 @@ FAULTS = {
         "llrb_scheduler.sv",
         "& sent_last_q != ack_q & ~decoded_free & ~decoded_nak;",
         "& sent_last_q != ack_q & ~decoded_nak;",
+    ),
+    "c1_timer_wraps": (
+        "llrb_scheduler.sv",
+        "& ~timer_full_q & timer_q != 16'hFFFF) begin",
+        "& ~timer_full_q) begin",
+    ),
+    "c1_timer_counts_below_limit": (
+        "llrb_scheduler.sv",
+        "& ~timer_full_q & timer_q != 16'hFFFF) begin",
+        "& timer_q < replay_timeout) begin",
+    ),
+    "c1_sequence_select_from_last": (
+        "llrb_ingress.sv",
+        "assign push_seq    = payload_last_q ? open_seq_q : next_q;",
+        "assign push_seq    = last_q ? open_seq_q : next_q;",
+    ),
+    "c1_open_seq_on_every_beat0": (
+        "llrb_ingress.sv",
+        "    if (data0) begin\n      open_seq_q <= next_q;",
+        "    if (accept0) begin\n      open_seq_q <= next_q;",
+    ),
+    "c1_select_every_cycle": (
+        "llrb_ingress.sv",
+        "    if (payload_enable) begin\n      payload_last_q <= arb_last;",
+        "    if (~stall) begin\n      payload_last_q <= arb_last;",
     ),
 }
 
