@@ -18,6 +18,7 @@ include signoff/scripts.mk
 include eco/eco.mk
 include eco/b1.mk
 include c0/c0.mk
+include eco/c1.mk
 include rtl/depth.mk
 
 # Compare the committed bump list with the one the grid stage wrote
