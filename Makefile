@@ -7,7 +7,7 @@ THREADS  ?= 4
 export TMPDIR := /tmp
 
 .PHONY: all model bench synth floorplan place route signoff signoff-b0 signoff-b1 check-bumps check-a0-release \
-        check-a0-release-selftest ci clean
+        check-a0-release-selftest check-c0-release check-c0-release-selftest signoff-c1 ci clean
 
 all: place
 
@@ -71,6 +71,24 @@ check-a0-release-selftest: final
 	@if $(A0_SAME_VIEWS) --folder $(BUILD)/a0_release_selftest; then \
 	  echo "check-a0-release-selftest: FAIL, an altered DEF passed"; exit 1; \
 	else echo "check-a0-release-selftest: PASS, the altered DEF was refused"; fi
+
+# Compare the rebuilt C0 netlist and DEF with those of release 1.2, which
+# the C1 ECO script was written against
+C0_RELEASE_HASHES := signoff/c0_release.sha256
+C0_SAME_VIEWS      = python3 -B signoff/scripts/same_views.py --hashes $(C0_RELEASE_HASHES)
+
+check-c0-release: c0-final
+	$(C0_SAME_VIEWS) --folder $(BUILD)/c0
+
+# See the comparison fail on a C0 DEF with one coordinate moved
+check-c0-release-selftest: c0-final
+	rm -rf $(BUILD)/c0_release_selftest && mkdir -p $(BUILD)/c0_release_selftest
+	cp $(BUILD)/c0/final.v $(BUILD)/c0_release_selftest/
+	sed -e '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)0 /s//DIEAREA ( 0 0 ) ( \11 /' $(BUILD)/c0/final.def \
+	  > $(BUILD)/c0_release_selftest/final.def
+	@if $(C0_SAME_VIEWS) --folder $(BUILD)/c0_release_selftest; then \
+	  echo "check-c0-release-selftest: FAIL, an altered DEF passed"; exit 1; \
+	else echo "check-c0-release-selftest: PASS, the altered DEF was refused"; fi
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/b0 $(BUILD)/b1 $(BUILD)/c0 $(BUILD)/model
