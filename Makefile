@@ -27,8 +27,9 @@ check-bumps: place
 
 # Build the hand-off views, run the whole sign-off, the project's own scripts,
 # which read its parasitics, then the B0 and B1 respins with their
-# sign-offs, and last the C0 layout with its sign-off and scripts. Each part
-# runs even when an earlier one fails, so every miss shows.
+# sign-offs, then the C0 layout with its sign-off and scripts, and last the
+# C1 respin on the C0 layout with its sign-off and scripts. Each part runs
+# even when an earlier one fails, so every miss shows.
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that
 # moves the main figures
 SIGNOFF_ARGS ?=
@@ -42,6 +43,9 @@ signoff: final handoff check-bumps
 	$(MAKE) signoff-b1 || status=1; \
 	$(MAKE) signoff-c0 || status=1; \
 	$(MAKE) c0-scripts || status=1; \
+	$(MAKE) check-c0-release || status=1; \
+	$(MAKE) signoff-c1 || status=1; \
+	$(MAKE) c1-scripts || status=1; \
 	exit $$status
 
 # Build the B0 respin on the A0 layout, prove it, write its hand-off views
@@ -91,4 +95,4 @@ check-c0-release-selftest: c0-final
 	else echo "check-c0-release-selftest: PASS, the altered DEF was refused"; fi
 
 clean:
-	rm -rf $(BUILD)/$(TOP) $(BUILD)/b0 $(BUILD)/b1 $(BUILD)/c0 $(BUILD)/model
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/b0 $(BUILD)/b1 $(BUILD)/c0 $(BUILD)/c1 $(BUILD)/model

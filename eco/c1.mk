@@ -53,7 +53,7 @@ c1-eco:
 	  $(addprefix -i ,$(C1_C0_ODB) $(C1_C0_SPEF) $(FLOW_SDC_ALL) eco/c1_eco.tcl flow/stage_report.tcl $(FLOW_COMMON) \
 	    $(C0_SETTINGS)) \
 	  -o $(C1_DIR)/final.odb -o $(C1_DIR)/final.def -o $(C1_DIR)/final.v -o $(C1_DIR)/final.spef \
-	  -o $(C1_REPORTS)/eco_summary.txt \
+	  -o $(C1_REPORTS)/eco_summary.txt -o $(C1_REPORTS)/spares.txt \
 	  -- $(C1_ECO_ENV) $(PNR) eco/c1_eco.tcl
 	@cat $(C1_REPORTS)/eco_summary.txt
 
@@ -70,3 +70,45 @@ c1-xor: c1-gds
 	  -o $(C1_REPORTS)/layer_xor.txt \
 	  -- $(B0_XOR) $(C1_C0_GDS) $(C1_DIR)/final.gds $(C1_REPORTS)/layer_xor.txt
 	@cat $(C1_REPORTS)/layer_xor.txt
+
+# Hand-off views of the C1 layout, as for C0
+.PHONY: c1-handoff c1-scripts c1-idle-moving signoff-c1
+
+c1-handoff: c1-gds
+	$(call handoff_views,c1_handoff,$(C1_DIR))
+
+# The project's sign-off scripts on the C1 layout and its sign-off
+# parasitics. The placement and scan chains are those of C0.
+c1-scripts:
+	$(MAKE) --no-print-directory signoff-scripts PLACE_DEF=$(C0_DIR)/3_place.def PLACE_NETLIST=$(C0_DIR)/3_place.v \
+	  FINAL_DEF=$(C1_DIR)/final.def FINAL_NETLIST=$(C1_DIR)/final.v SCAN_LISTING=$(C0_DIR)/reports/scan_chains.txt \
+	  PARASITICS=$(BUILD)/signoff/$(C1_LEVEL)/parasitics SCRIPTS_BUILD=$(C1_DIR)/scripts SCRIPTS_DESIGN=$(C1_DIR)/design.json \
+	  FLOW_STEPPING_SETTINGS=$(C0_SETTINGS)
+
+# Idle power of C1 and C0 with gaps in the NOP traffic, arb_last held
+# still in the gaps and then moving in every cycle of them. Both run the C1
+# testbench, which has the stimulus, on each layout with its own sign-off
+# parasitics.
+C1_IDLE           := $(C1_DIR)/idle_moving
+C1_IDLE_STILL     := +idle_gap_percent=25
+C1_IDLE_MOVING    := +idle_gap_percent=25 +idle_last_moves
+C1_IDLE_LEVELS    := c1:$(C1_DIR):$(BUILD)/signoff/$(C1_LEVEL)/parasitics c0:$(C0_DIR):$(BUILD)/signoff/$(C0_LEVEL)/parasitics
+
+c1-idle-moving: c1-rtl
+	@status=0; \
+	$(foreach level,$(C1_IDLE_LEVELS),$(foreach stimulus,still moving,\
+	  $(call script_idle_power,$(C1_DIR)/design.json $(SCRIPTS_CONFIG),$(C1_IDLE)/$(word 1,$(subst :, ,$(level)))_$(stimulus).txt,$\
+	  --stage $(word 2,$(subst :, ,$(level)))/final.v $(word 2,$(subst :, ,$(level)))/final.def $\
+	  $(word 3,$(subst :, ,$(level)))/SS.spef --idle-plusargs '$(C1_IDLE_$(shell echo $(stimulus) | tr a-z A-Z))') $\
+	  || status=1;)) \
+	for level in c1 c0; do \
+	  for stimulus in still moving; do \
+	    echo "$$level $$stimulus: $$(grep -h '^idle_cell_mw\|^idle_share_pct' $(C1_IDLE)/$${level}_$$stimulus.txt | tr '\n' ' ')"; \
+	  done; \
+	done | tee $(C1_IDLE)/summary.txt; \
+	exit $$status
+
+# Build the C1 layout and views, prove the routed netlist and the C0 one
+# against the C1 RTL, and run the sign-off
+signoff-c1: c1 c1-synth c1-equivalence c1-equivalence-c0 c1-handoff
+	signoff run signoff/$(C1_LEVEL).toml -j $(THREADS) $(SIGNOFF_ARGS)

@@ -843,6 +843,32 @@ foreach {label slacks} [list "C0, extracted" $c0_slacks "C0, placement" $c0_esti
   lappend lines {*}[lmap line $slacks {string cat "  " $line}]
 }
 
+# Write the spare map of C1, marking the cells that the changes use
+set used [dict create]
+dict for {change gates} $changes {
+  dict for {name pins} $gates {
+    dict set used $name $change
+  }
+}
+set spare_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_(.*)$} [$inst getName] -> cluster role]} {
+    lassign [$inst getLocation] x y
+    dict lappend spare_rows $cluster [format "  %s %s %.3f %.3f%s" [$inst getName] [master $inst] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [expr {[dict exists $used [$inst getName]] ? " used by change [dict get $used [$inst getName]]" : ""}]]
+  }
+}
+set map [open $reports/spares.txt w]
+puts $map "# C1 spare cells: [dict size $used] of them used, in clusters\
+ [join [lsort -integer -unique [lmap name [dict keys $used] {regsub {^spare_([0-9]+)_.*} $name {\1}}]] {, }]"
+puts $map "# cluster, then name master x y of each cell (um, lower left corner) and the change that uses it"
+foreach cluster [lsort -integer [dict keys $spare_rows]] {
+  puts $map "cluster $cluster"
+  puts $map [join [lsort [dict get $spare_rows $cluster]] \n]
+}
+close $map
+
 set output [open $reports/eco_summary.txt w]
 puts $output [join $lines \n]
 close $output

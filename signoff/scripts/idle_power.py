@@ -34,6 +34,7 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--max-pct", type=float, required=True)
 parser.add_argument("--timeout", type=float, default=1800, help="for each simulation and each power session")
 parser.add_argument("--keep-traces", action="store_true")
+parser.add_argument("--idle-plusargs", default="", help="more plusargs of the idle run, such as a stimulus variant")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 os.makedirs(args.work, exist_ok=True)
@@ -141,7 +142,7 @@ for top, extra in ((bench_top, []), ("power_trace", [args.harness])):
         for source in [*sources, *extra]:
             handle.write(os.path.abspath(source) + "\n")
 
-lines = [f"netlist {netlist_path}", f"def {def_path}",
+lines = [f"netlist {netlist_path}", f"def {def_path}", f"idle_plusargs {args.idle_plusargs or '-'}",
          f"parasitics {'placement estimate' if spef_path == '-' else spef_path}",
          "corner SS", f"mode {mode_name}", f"sdc {' '.join(sdc_files)}", f"period_ns {period_ns}"]
 if macro_adders:
@@ -149,7 +150,7 @@ if macro_adders:
 figures = {}
 bench_failures = []
 for name in RUNS:
-    plusargs = [f"+test={name}", f"+period_ns={period_ns:g}"]
+    plusargs = [f"+test={name}", *(args.idle_plusargs.split() if name == "idle" else []), f"+period_ns={period_ns:g}"]
 
     # Run the testbench on the netlist for its verdict and its window
     command = [*simulate(bench_top, os.path.join(args.work, f"{bench_top}.f")), *plusargs]
@@ -211,6 +212,6 @@ if figures["workload"] <= 0:
 ratio = 100.0 * figures["idle"] / figures["workload"]
 lines += [f"idle_share_pct {ratio:.3f}", f"limit_pct {args.max_pct}", *[f"miss {miss}" for miss in bench_failures]]
 figure = (f"{ratio:.2f} % ({1000 * figures['idle']:.3f} of {1000 * figures['workload']:.3f} mW standard-cell power) "
-          f"on {netlist_path}{' (estimate: no SPEF, wires estimated from placement)' if spef_path == '-' else ''}")
+          f"on {netlist_path}{' with ' + args.idle_plusargs + ' in the idle run' if args.idle_plusargs else ''}{' (estimate: no SPEF, wires estimated from placement)' if spef_path == '-' else ''}")
 reasons = ([f"over {args.max_pct:g} %"] if ratio > args.max_pct else []) + bench_failures
 finish(NAME, args.out, not reasons, figure, "; ".join(reasons), lines)
