@@ -19,6 +19,7 @@ include eco/eco.mk
 include eco/b1.mk
 include c0/c0.mk
 include eco/c1.mk
+include eco/c1_lockstep.mk
 include rtl/depth.mk
 
 # Compare the committed bump list with the one the grid stage wrote

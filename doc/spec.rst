@@ -579,16 +579,21 @@ on NOP traffic. The timer's increment is blocked while ``timer_q`` is
 0xFFFF, so the timer stops there and stays full until the update stage
 restarts it. Below that value the timer counts as in C0.
 
-The write bus may change only at a core reset and in a cycle in which a
-data beat is pushed. Every term that feeds it therefore loads only on
-data beats. ``open_seq_q`` loads on a data beat 0 (``data0``) instead of
+The write bus may change only at a core reset, in a cycle in which a
+data beat is pushed, and in the cycle after it, when the column parity of
+the pushed word arrives and, after a beat 0, the sequence field steps to
+the next number. NOP beats and idle cycles leave it still. Every term that
+feeds it therefore loads only on data beats. ``open_seq_q`` loads on a data beat 0 (``data0``) instead of
 every accepted beat 0, and both bus selects come from ``payload_last_q``,
 which takes ``arb_last`` whenever the payload register loads, so it always
 describes the beat in the payload register. On a data beat pushed it
 equals ``last_q``, and ``open_nop_q`` is low on a data beat 1, so the
 pushed word is that of C0. A beat 1 with no open flit, the rest of a flit
 cut by a core reset, still loads the payload register and moves the bus,
-as in C0, and is then dropped.
+as in C0, and is then dropped. At a holding-queue depth of 1, where a
+data beat can wait in the input register, the bus moves to such a beat
+when the pins take it, ahead of its push. No beat waits at the built
+depth.
 
 Known weaknesses
 ----------------
