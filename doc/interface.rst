@@ -517,13 +517,17 @@ for cycle.
   the timeout replay comes within the bound of section Replay timer, as
   for every other limit.
 - The timer compares its count with the limit that the register holds in
-  each cycle, and a new limit never changes the count. A limit written
-  while the timer runs or is full takes effect once the write reaches the
-  core domain. If the new limit is at or below the count, the timer is
-  full and expires in the next slot that can take an expiry. If it is
-  above the count, the timer counts on from where it stands and expires
-  when the count reaches the new limit. In earlier steppings the same rule
-  holds for limits of 0xFFFE and less.
+  each cycle, and a new limit never changes the count. The full state
+  follows the count one cycle late, so the count passes the limit by one
+  and then holds while the timer is full (at 0xFFFF it holds at 0xFFFF).
+  A limit written while the timer runs or is full takes effect in a cycle
+  between the write's data handshake and its response. If the new limit
+  is at or below the count, the timer is full and expires in the next slot
+  that can take an expiry, so the timeout replay then follows the write,
+  not the restart. If it is above the count, the timer counts on from
+  where it stands and expires when the count reaches the new limit. In
+  earlier steppings the same rule holds while the limit stays at 0xFFFE
+  or less.
 
 Errata
 ------
