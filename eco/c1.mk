@@ -112,3 +112,17 @@ c1-idle-moving: c1-rtl
 # against the C1 RTL, and run the sign-off
 signoff-c1: c1 c1-synth c1-equivalence c1-equivalence-c0 c1-handoff
 	signoff run signoff/$(C1_LEVEL).toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# The timer run of the C1 testbench on the routed netlists. The C0 one must
+# fail at the limit 0xFFFF and the C1 one must pass.
+C1_NETLIST_RUN = python3 -B tests/c1_timer/netlist_run.py --design $(C1_DIR)/design.json --plusargs '+test=timer' \
+  --kit-models $(KIT_MODELS) --macro-model $(SCRIPTS)/fakeram_256x128.v --simulator '$(SIM_FILELIST)'
+
+.PHONY: c1-timer-netlists
+
+c1-timer-netlists: c1-rtl c1-eco
+	@status=0; \
+	$(C1_NETLIST_RUN) --netlist $(C0_DIR)/final.v --work $(C1_DIR)/timer_c0 --expect fail \
+	  --says 'limit 0xFFFF: no replay timer expiry.*' || status=1; \
+	$(C1_NETLIST_RUN) --netlist $(C1_DIR)/final.v --work $(C1_DIR)/timer_c1 --expect pass || status=1; \
+	exit $$status
