@@ -10,7 +10,8 @@ set settings [dict create \
     sdc constraints/llrb_func.sdc \
     vt {LVT RVT SLVT} \
     parameters {} \
-    sources {}]
+    sources {} \
+    like {}]
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value] || ![dict exists $settings $key]} {
         error "synth.tcl: unknown word '$word' (known: [dict keys $settings])"
@@ -85,8 +86,12 @@ puts "synth: [llength $gates] clock gates kept"
 if {[llength $gates]} { set_dont_touch $gates }
 
 # Synthesize
+# A respin's RTL is built like the stepping that it changes, from that run's choices, so that the
+# sign-off's proof against the resynthesised RTL meets the same structure where the text is the same.
 file mkdir $reports
-synthesize -effort high -stages $reports/stages
+set like_words [expr {$like eq "" ? {} : [list -like $like]}]
+if {$like ne ""} { puts "synth: building like $like" }
+synthesize -effort high -stages $reports/stages {*}$like_words
 
 # Write the netlist and reports
 file mkdir [file dirname $netlist]
@@ -96,6 +101,7 @@ report_cell_usage -flat > $reports/cells.txt
 report_checks -path_count 20 > $reports/paths.txt
 report_checks -path_count 200 -format end > $reports/endpoints.txt
 report_estimate -path_count 4 > $reports/estimate.txt
+report_choices > $reports/choices.txt
 
 # Count cells by Vt
 set cells 0

@@ -121,20 +121,21 @@ c0-equivalence: c0-place $(SYNTH_LIB_DIR)/unpacked.txt
 
 .PHONY: c0-synth c0-equivalence
 
-# C1 synthesis of the C0 RTL with the C1 patch, and equivalence of the C1
-# layout's netlist with it, as for B1. The C0 routed netlist must fail the
+# C1 synthesis of the C0 RTL with the C1 patch, built like the C0
+# synthesis, and equivalence of the C1 layout's netlist with it, as for B1. The C0 routed netlist must fail the
 # same proof, which shows that the check sees the change.
 C1_SYNTH_NETLIST := $(BUILD)/c1/1_synth.v
 C1_SYNTH_LOG     := $(BUILD)/c1/1_synth.log
 
-c1-synth: c1-rtl $(SYNTH_LIB_DIR)/unpacked.txt
+c1-synth: c1-rtl c0-synth $(SYNTH_LIB_DIR)/unpacked.txt
 	flow/run_stage.sh c1_synth -o $(C1_SYNTH_NETLIST) -o $(C1_SYNTH_LOG) \
 	  $$(for file in $(BUILD)/c1/design.json $(C1_SOURCES); do echo "-i $$file"; done) \
-	  $(addprefix -i ,$(sort $(wildcard constraints/*.sdc)) tools/synth.tcl tools/sources.tcl /opt/signoff/sdc.tcl) \
+	  $(addprefix -i ,$(sort $(wildcard constraints/*.sdc)) tools/synth.tcl tools/sources.tcl /opt/signoff/sdc.tcl \
+	    $(BUILD)/c0/synth/choices.txt) \
 	  -l $(BUILD)/c1/synth.log -- \
 	  env SYNTH_VERSION="$$($(SYNTH_TOOL) --version)" $(SYNTH_TOOL) tools/synth.tcl \
 	  netlist=$(C1_SYNTH_NETLIST) log=$(C1_SYNTH_LOG) reports=$(BUILD)/c1/synth libs=$(SYNTH_LIB_DIR) \
-	  sources="$(C1_SOURCES)"
+	  sources="$(C1_SOURCES)" like=$(BUILD)/c0/synth/choices.txt
 
 c1-equivalence: c1-eco c1-rtl $(SYNTH_LIB_DIR)/unpacked.txt
 	BUILD=$(BUILD) THREADS=$(THREADS) EQ_WORK=$(BUILD)/c1/eqcheck EQ_STAGES= SOURCES="$(C1_SOURCES)" \
