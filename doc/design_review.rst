@@ -170,3 +170,56 @@ payload gates.
    rule of the register enables.", "low", "The payload enable has its own
    budget in the specification.", "specification, section Clock gating and
    NOP handling"
+
+C1 stepping
+-----------
+
+The plan of the C1 respin (Ammer-LLRB C1 respin) was reviewed against the
+requirements, the RTL, the C0 patch and the released records before the
+patch and the ECO were written.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 6, 38, 8, 30, 18
+
+   "DR-17", "With a select register as the only change, data flit N is
+   pushed in cycles p and p+1, and at the first NOP beat 0 in p+2
+   ``open_seq_q`` loads N+1 and ``open_nop_q`` rises, since both load on
+   every accepted beat 0, so in p+3 the sequence bits move and the top-bits
+   select switches.", "high", "Every term of the bus loads only on data
+   beats: ``open_seq_q`` on the data beat 0 term, and both selects from
+   ``payload_last_q``, without ``open_nop_q``.", "``make c1-writebus``: C1
+   still in 649 of 649 windows, C0 moves in all; ``make c1-lockstep-long``:
+   0 bus moves in 228 runs; self-test mutant ``open_seq``"
+   "DR-18", "No port shows the write-bus change, so a fault that restores
+   the C0 select passes the testbench, the idle-power row passes on C0
+   too, and the long stillness set caught C0 in two of 228 runs
+   only.", "high", "A directed case holds ``arb_valid`` low for ten cycles
+   or more after a data flit and after a core reset while ``arb_last``
+   changes every cycle, then sends NOP flits, and counts bus moves. The
+   change-2 faults name it as their command, and idle power is recorded
+   with ``arb_last`` still and moving.", "``make c1-writebus`` at depths 1
+   to 3; faults ``c1_sequence_select_from_last``,
+   ``c1_open_seq_on_every_beat0``, ``c1_select_every_cycle`` in the C1
+   sign-off; ``make c1-idle-moving``"
+   "DR-19", "A timer that counts only below the limit (limit 101, count 101
+   at update stage u, limit 102 from u+1) expires at u+4 where C0 expires at
+   u+2, passes the 0xFFFF case and equivalence, and random writes almost
+   never show it.", "high", "The increment is blocked only at 0xFFFF, the
+   interface states the rule for limit writes in C1, and the C1 testbench
+   judges by it.", "``test=timer``: raise sweeps 101 to 102 and 102 to 103
+   in both slot phases, 0xFFFE to 0xFFFF, 0xFFFF at a count near 0x8000 and
+   limits lowered below the count; fault ``c1_timer_counts_below_limit``"
+   "DR-20", "A select loaded from ``arb_last`` at the edge of ``last_q`` is a
+   port register, and a spare flop on a late leaf fails input hold without
+   delay cells. Loaded at the push instead, it needs a reset term, or the
+   first flit after a core reset is stored with beat 0 bits 1023:976
+   wrong.", "medium", "The select loads with the payload register from
+   ``arb_last``. The spare flop is chosen by its leaf arrival at FF among
+   the clusters within 40 um of the payload enable and ``arb_last``. The
+   leaf arrivals and the neighbouring port paths were read on the extracted
+   C0 wires before the script was written, and the script estimates the new
+   paths on the placement before it routes them (hold 13.5 ps, routed 5.7
+   ps). No delay cell was needed.", "C1 ECO report and sign-off ``slack`` and ``clocks``;
+   ``test=core_reset``: a core reset in each cycle of a data flit, then
+   replayed rows compared, on the RTL and the routed netlist"

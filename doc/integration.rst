@@ -6,7 +6,8 @@ Liberty, netlist, SPEF and SDC. The die is 294.030 x 184.410 um, fixed at
 RTL freeze and kept by the B0 and B1 respins. The C0 stepping is a new
 layout on a die of 291.060 x 184.410 um. Its pins are on the same sides in
 the same order, the ARB/MUX and PHY pins at the same heights, and the pins
-of the south edge closer together by the 2.97 um of width that C0 lost. The block uses every
+of the south edge closer together by the 2.97 um of width that C0 lost.
+The C1 respin keeps the C0 die, pins and cells and changes metal only. The block uses every
 layer up to M9, M1 to M7 for signals and M8 and M9 for its grid, so no chip
 signal can be routed over it. The ports and registers are specified in
 ``doc/interface.rst``.
@@ -110,9 +111,10 @@ last acknowledge in every slot holds the timeout replay off for as long as
 it does so. With these steppings, make sure that the partner leaves at
 least one slot free of such headers in every ``REPLAY_TIMEOUT`` cycles. B1
 corrects the erratum, and its expiry is held off only by an acknowledge or
-NAK that frees a flit or starts a pass. In every stepping, program
+NAK that frees a flit or starts a pass. In A0, B0, B1 and C0, program
 ``REPLAY_TIMEOUT`` to 0xFFFE or less, because at 0xFFFF the timer can
-wrap and expire after twice the limit.
+wrap and expire after twice the limit. C1 corrects that erratum, so every
+limit up to 0xFFFF can be used with it.
 
 ARB/MUX
 -------
@@ -169,7 +171,8 @@ the views of a later stepping take the place of the earlier ones at the
 top. ``make c0-handoff`` writes the C0 views into ``build/c0/handoff/``
 with the same recipe, file names and cell name. Their outline is C0's, so
 the block's place at the top and the chip's connections to the south pins
-must follow it. Each view is written in a session of its own, and a
+must follow it. ``make c1-handoff`` writes the C1 views into
+``build/c1/handoff/`` in the same way, on C0's outline and pins. Each view is written in a session of its own, and a
 Liberty model and its SPEF file are written in a session that has only
 their corner loaded. With several corners in one session, the fast model
 would take the slow clock-to-output delays and hide hold misses at the top.

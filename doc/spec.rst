@@ -652,7 +652,17 @@ Known weaknesses
   long lockstep set (``make c0-lockstep-long``) checks that the bus holds
   still on NOP traffic and fails two of its 228 runs on it. In the
   testbench's idle window the bus holds still, so the idle power figure
-  does not include it.
+  does not include it. C1 corrects it. The idle standard-cell power of C0
+  rose by only 0.002 mW with ``arb_last`` moving in every gap of the idle
+  window, because the bus terms reach only the slice write words' data
+  pins and the parity tree.
+- In C1 the bus still moves in the cycle after a data push, when the
+  column parity of the pushed word loads and, after a beat 0 with a gap
+  before its beat 1, the sequence field steps to the next number. It also
+  moves when a core reset has cut a flit and the pins take its beat 1,
+  which loads the payload register and is then dropped, and at depth 1,
+  which is not built, when a data beat that must wait is taken. Each of
+  these follows a data beat or a reset, never NOP traffic.
 - A fault in the hold path of the AXI read address register, such as
   ``read_address_q[6]`` cleared in every cycle without a handshake, shows
   at no port. The read data register loads only in the cycle after the
@@ -687,11 +697,11 @@ Known weaknesses
   steppings (Ammer-LLRB interface, section Errata), and B1 corrects it
   (Ammer-LLRB B1 respin). The A0 and B0 testbenches send no such stream,
   and the B1 testbench checks the corrected expiry.
-- In every stepping the replay timer at a ``REPLAY_TIMEOUT`` of 0xFFFF
+- In A0, B0, B1 and C0 the replay timer at a ``REPLAY_TIMEOUT`` of 0xFFFF
   counts once past the limit and wraps, so its full flag lasts one cycle
   and the expiry can come after twice the limit (Ammer-LLRB interface,
-  section Errata). No testbench run uses that limit, because one such
-  run takes about 530,000 cycles.
+  section Errata). C1 corrects it, and the C1 testbench's timer run checks
+  that limit, which fails on C0.
 - A count condition of the replay timer stuck at 1 makes the timer count
   on while it is full. In A0 and B0 the timer is held full only while
   stale headers hold the expiry off, and the fault shows only once the
