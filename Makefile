@@ -29,8 +29,9 @@ check-bumps: place
 # Build the hand-off views, run the whole sign-off, the project's own scripts,
 # which read its parasitics, then the B0 and B1 respins with their
 # sign-offs, then the C0 layout with its sign-off and scripts, and last the
-# C1 respin on the C0 layout with its sign-off and scripts. Each part runs
-# even when an earlier one fails, so every miss shows.
+# C1 respin on the C0 layout with its sign-off, scripts, timer runs on the
+# routed netlists, the directed write-bus case and the long lockstep set.
+# Each part runs even when an earlier one fails, so every miss shows.
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that
 # moves the main figures
 SIGNOFF_ARGS ?=
@@ -47,6 +48,9 @@ signoff: final handoff check-bumps
 	$(MAKE) check-c0-release || status=1; \
 	$(MAKE) signoff-c1 || status=1; \
 	$(MAKE) c1-scripts || status=1; \
+	$(MAKE) c1-timer-netlists || status=1; \
+	$(MAKE) c1-writebus || status=1; \
+	$(MAKE) c1-lockstep-long || status=1; \
 	exit $$status
 
 # Build the B0 respin on the A0 layout, prove it, write its hand-off views

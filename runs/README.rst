@@ -242,7 +242,12 @@ Records
   its report lines in ``c0_signoff_2.txt``
 - ``llrb_c0.png``, ``llrb_c0_floorplan.png``, ``llrb_c0_spares.txt``: the
   routed and floorplan pictures and the spare map of the C0 layout of
-  ``98ee9bf``
+  ``98ee9bf``, which is the layout of release 1.2. The map is the final
+  layout stage's (``build/c0/reports/spares.txt``). Its farthest flop,
+  33.2 um, is measured from each cell's lower-left corner to the mean of a
+  cluster's corners, and the project's spares script measures 32.7 um on
+  the same DEF from cell centres, which is the figure that the README and
+  ``c0_signoff_2.rst`` give
 - ``release_1_2.rst``: the clean-checkout release run of commit
   ``a44392b`` for A0, B0, B1 and C0, and the C0 seed draws with what each
   survivor is, with the report lines in ``release_1_2_a0.txt``,
