@@ -214,6 +214,24 @@ stock block. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 7,336
+   * - ``c1_signoff_1``, C1 ECO, first sign-off
+     - ``fcf68ef``, ``6548021``
+     - C1 ECO, GDS, sign-off; ``equiv`` undecided on one register
+     - +28.8
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 7,336
+   * - ``c1_signoff_2``, C1
+     - ``f78d822``
+     - C1 ECO, GDS, sign-off
+     - +28.8
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 7,336
 
 Records
 -------
@@ -248,6 +266,12 @@ Records
   cluster's corners, and the project's spares script measures 32.7 um on
   the same DEF from cell centres, which is the figure that the README and
   ``c0_signoff_2.rst`` give
+- ``c1_signoff_2.rst``: the C1 sign-off that passed, with the first run's
+  undecided register, the table against C0, the worst path, power by group
+  and idle power with ``arb_last`` moving, and the C1 checks of the same
+  build, with its report lines in ``c1_signoff_2.txt``
+- ``llrb_c1_spares.txt``: the spare map of the C1 layout, which marks the
+  seven cells that C1 uses (written by the C1 ECO from its database)
 - ``release_1_2.rst``: the clean-checkout release run of commit
   ``a44392b`` for A0, B0, B1 and C0, and the C0 seed draws with what each
   survivor is, with the report lines in ``release_1_2_a0.txt``,

@@ -76,3 +76,23 @@ llrb_c0,setup_slack_ns,0.072864
 llrb_c0,synth_cells,26772
 llrb_c0,timed_endpoints,57826
 llrb_c0,wire_length_um,858976
+llrb_c1,bench_flit_cycles,2
+llrb_c1,bench_idle_end_ns,1593.47
+llrb_c1,bench_idle_start_ns,265.264
+llrb_c1,bench_replay_latency,8
+llrb_c1,bench_workload_end_ns,2287.31
+llrb_c1,bench_workload_start_ns,399.312
+llrb_c1,cell_area_um2,7335.65
+llrb_c1,cell_power_mw,37.9282
+llrb_c1,core_area_um2,51639
+llrb_c1,die_area_um2,53674.4
+llrb_c1,excepted_endpoints,68
+llrb_c1,exceptions,10
+llrb_c1,hold_slack_ns,0.002571
+llrb_c1,max_delays_ns,2.829
+llrb_c1,period_ns,0.943
+llrb_c1,power_mw,135.974
+llrb_c1,setup_slack_ns,0.028797
+llrb_c1,synth_cells,26864
+llrb_c1,timed_endpoints,57828
+llrb_c1,wire_length_um,859162
