@@ -663,6 +663,15 @@ Known weaknesses
   which loads the payload register and is then dropped, and at depth 1,
   which is not built, when a data beat that must wait is taken. Each of
   these follows a data beat or a reset, never NOP traffic.
+- A fault that loads ``payload_last_q`` in more cycles than the payload
+  register, such as its enable stuck at 1, moves the C1 write bus on NOP
+  traffic again, but at the built depth, where no beat waits, the select
+  still holds the type of the pushed beat in every push, so the stored
+  words and every port stay as they are. The mutant draw of seed 11 keeps
+  such a fault as a survivor. The directed write-bus case (``make
+  c1-writebus``) fails on it, as on the planted fault
+  ``c1_select_every_cycle`` and the lockstep self-test's mutant, but the
+  testbench cannot see it.
 - A fault in the hold path of the AXI read address register, such as
   ``read_address_q[6]`` cleared in every cycle without a handshake, shows
   at no port. The read data register loads only in the cycle after the
@@ -708,4 +717,5 @@ Known weaknesses
   timer wraps after 65,536 less the limit of such slots. In B1 a full
   timer always expires in the next update stage, and every other open
   cycle of its gate restarts it, so the fault shows at no port. The
-  mutant check keeps it as a survivor in both.
+  mutant check keeps it as a survivor in both, and in C0 and C1, which
+  keep the B1 rule.
