@@ -96,8 +96,12 @@ column 7 parity. The worst path of C1 is that one::
 The payload enable, which set C0's worst path, lost 22 ps to the AOI22
 input of the select and keeps +49.7 ps in the ECO's timing. Hold is C0's
 worst path at FF, ``u_merger.stage_seq[3][2]`` to ``u_merger.seq_q[2]``,
-which the ECO does not touch. The select flop's input hold from
-``arb_last`` is +5.7 ps at FF in the ECO's timing.
+which the ECO does not touch. In the ECO's timing the least hold through
+a moved gate input is +33.8 ps (``next_q[1]`` to ``open_seq_q[1]``), and
+the select flop's input hold is +5.7 ps at FF, on the path from
+``arb_last`` through the payload enable's root into the AOI22 (the input
+delay counts from the mean clock arrival of 209.2 ps, and the flop's leaf
+arrives later).
 
 Power by group
 --------------
@@ -185,10 +189,44 @@ payload enable in both steppings. The bus toggling of C0 costs only 0.0003
 mW more, because its terms reach the data pins of the gated slice write
 words and the parity tree alone. Both shares lie far under the 15% limit.
 
+Seed draws
+----------
+
+The draws of seeds 11 and 23 ran on the same build (``signoff run
+signoff/llrb_c1.toml --only drc,mutants --seed N``, each with its own
+``--out``). The release run is to repeat them on a clean checkout.
+
+================  =====================  =====================  ===============================================
+Draw              DRC markers beyond a   Mutants caught, main   Survivors
+                  stock block's          draw and control
+================  =====================  =====================  ===============================================
+default (run      0                      27 of 30, 17 of 20     ``llrb_slice.sv:83``, ``llrb_clock_gate.sv:10``,
+``c1_signoff_2``)                                               ``llrb_ingress.sv:116``; ``llrb_hold_queue.sv:105``,
+                                                                ``llrb_ingress.sv:142``, ``llrb_ingress.sv:86``
+seed 11           0 (67,103 stock)       28 of 30, 17 of 20     ``llrb_csr.sv:335``, ``llrb_scheduler.sv:454``;
+                                                                ``llrb_ingress.sv:173``, ``llrb_scheduler.sv:444``,
+                                                                ``llrb_ingress.sv:101``
+seed 23           0 (66,464 stock)       27 of 30, 18 of 20     ``llrb_slice.sv:68``, ``llrb_ingress.sv:147``,
+                                                                ``llrb_csr.sv:191``; ``llrb_csr.sv:265``,
+                                                                ``llrb_ingress.sv:182``
+================  =====================  =====================  ===============================================
+
+Line numbers are those of the C1 RTL copy (``make c1-rtl``). Every
+survivor but one is the C0 survivor of the same draw at the line that the
+C1 patch moved, in the classes that ``release_1_2.rst`` names. The new
+one, ``llrb_ingress.sv:173`` in the seed 11 draw, is the enable of
+``payload_last_q`` stuck at 1. It moves the write bus on NOP traffic and
+changes no port at the built depth (specification, Known weaknesses).
+``make c1-writebus`` fails on the same change (the lockstep self-test's
+``payload_last`` mutant and the planted fault ``c1_select_every_cycle``),
+but the mutant check runs the testbench alone. The default draw's
+``llrb_ingress.sv:142``, the data beat 0 term inverted where
+``open_seq_q`` loads, writes a wrong sequence number into word 1, which is
+the class of the stored sequence number that is never read back.
+
 Not checked here
 ----------------
 
-The C1 draws of seeds 11 and 23 of ``drc`` and ``mutants`` and the
-clean-checkout release run have not been made. The SRAM paths are
+The clean-checkout release run has not been made. The SRAM paths are
 estimates, as in every stepping, because the macro has a typical timing
 view only.
