@@ -169,14 +169,17 @@ takes the net with the most setup slack within that reach.
 =====================  ================  ================  ==================
 Flop                   Leaf arrival, FF  Leaf arrival, SS  From ``arb_last``
 =====================  ================  ================  ==================
-``spare_15_flop_2``    231.7 ps          418.9 ps          33.9 um
-``spare_16_flop``      231.9 ps                            36.9 um
+``spare_15_flop_2``    231.7 ps          395.0 ps          33.9 um
+``spare_16_flop``      231.9 ps          395.2 ps          36.9 um
 ``spare_14_flop``      232.5 ps          391.7 ps          10.5 um
 ``spare_27_flop``      232.6 ps          391.8 ps          23.2 um
 =====================  ================  ================  ==================
 
 The mean arrival at the registers is 225.1 ps at FF and 395.1 ps at SS, so
-every candidate lies within the 47 ps of port skew. Before the script was
+every candidate lies within the 47 ps of port skew, and at SS the
+candidates differ by 3.5 ps at most, so the choice by FF costs setup
+little. The arrivals are the mean of early and late, as the project's
+clock reports give them. Before the script was
 written, the leaf arrivals and the port paths beside the candidates were
 read on the extracted C0 wires. ``last_q``, which takes ``arb_last`` at the
 same edge, had +52.6 ps of hold at FF and +122.6 ps of setup at SS, and

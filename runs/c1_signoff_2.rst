@@ -77,10 +77,12 @@ Idle share                      9.53%                9.50%
 Mutants, default draw           27 of 30, 17 of 20   27 of 30, 17 of 20
 ==============================  ===================  ===================
 
-The setup slack falls because the select flop's leaf arrives 24 ps after
-the mean at SS (it was chosen by its arrival at FF, for input hold) and
-its wire runs 160 um to the sequence-field AO32s, whose outputs feed the
-column 7 parity. The worst path of C1 is that one::
+The setup slack falls because the select now comes from a spare flop 160
+um west of the sequence-field AO32s, through two x1 inverters and the
+INVx8 at the root of the top-bits tree, where ``last_q`` sat beside them.
+The flop's leaf is at the mean arrival at SS (395.0 against 395.1 ps; the
+path below shows it with the late derate), so the loss is in the wire and
+the inverters. The worst path of C1 is that one::
 
    setup/func/SS | 0.028797 ns (at least 0), spare_15_flop_2/QN to u_hold_queue.parity_q[7]$_DFF_P_/D
 
