@@ -94,12 +94,12 @@ and the carry as the second input of the XNOR that gives bit 15 from its
 own value. It checks both by their logic values with the registers held
 by case analysis.
 
-=====================  =======  ==============================================  ========================
-Gate                   Cell     Inputs                                          Output
-=====================  =======  ==============================================  ========================
-``spare_25_nor2``      NOR2x1   ``_27431_``, QN of ``timer_q[15]`` (``_12351_``)  ``c1_timer_full_count``
-``spare_25_mux_ao22``  AO22x1   A1 A2 ``_18508_``, B1 B2 ``c1_timer_full_count``  ``c1_timer_stop``
-=====================  =======  ==============================================  ========================
+=====================  ======  ================================================  =======================
+Gate                   Cell    Inputs                                            Output
+=====================  ======  ================================================  =======================
+``spare_25_nor2``      NOR2x1  ``_27431_``, QN of ``timer_q[15]`` (``_12351_``)  ``c1_timer_full_count``
+``spare_25_mux_ao22``  AO22x1  A1 A2 ``_18508_``, B1 B2 ``c1_timer_full_count``  ``c1_timer_stop``
+=====================  ======  ================================================  =======================
 
 The AO22 is an OR2 with both inputs of each pair on one net, and its
 output replaces ``_18508_`` at ``_41575_/B`` only. The timer's clock gate
@@ -125,16 +125,16 @@ The payload enable's root (``_18335_``) and its first inverter
 (``net13299``) give both polarities of the enable, and ``net13286`` gives
 ``arb_last`` inverted.
 
-==================  =======  ===================================================  ==================
-Gate                Cell     Inputs                                               Output
-==================  =======  ===================================================  ==================
-``spare_10_inv``    INVx1    ``net4446``                                          ``c1_data_beat0_n``
-``spare_15_aoi22``  AOI22x1  A1 ``_18335_``, A2 ``net13286``, B1 ``net13299``,      ``c1_select_next``
-                             B2 ``spare_15_flop_2_qn``
-``spare_15_flop_2`` SDFHx1   D ``c1_select_next``                                 ``spare_15_flop_2_qn``
-``spare_6_inv``     INVx1    ``spare_15_flop_2_qn``                               ``c1_select_west``
-``spare_10_mux_inv`` INVx1   ``net12435`` (output of ``remap12608``)              ``c1_select_east``
-==================  =======  ===================================================  ==================
+====================  =======  =================================================  ======================
+Gate                  Cell     Inputs                                             Output
+====================  =======  =================================================  ======================
+``spare_10_inv``      INVx1    ``net4446``                                        ``c1_data_beat0_n``
+``spare_15_aoi22``    AOI22x1  A1 ``_18335_``, A2 ``net13286``, B1 ``net13299``,  ``c1_select_next``
+                               B2 ``spare_15_flop_2_qn``
+``spare_15_flop_2``   SDFHx1   D ``c1_select_next``                               ``spare_15_flop_2_qn``
+``spare_6_inv``       INVx1    ``spare_15_flop_2_qn``                             ``c1_select_west``
+``spare_10_mux_inv``  INVx1    ``net12435`` (output of ``remap12608``)            ``c1_select_east``
+====================  =======  =================================================  ======================
 
 The loads of ``last_q`` are sorted by the registers that their fan-out
 reaches. One that reaches only the write bus registers (the slice write
@@ -166,14 +166,14 @@ each enable polarity and of an inverted ``arb_last`` net, and picks the
 flop with the earliest leaf arrival at FF. Of each enable polarity it
 takes the net with the most setup slack within that reach.
 
-=====================  ================  ================  ==================
-Flop                   Leaf arrival, FF  Leaf arrival, SS  From ``arb_last``
-=====================  ================  ================  ==================
-``spare_15_flop_2``    231.7 ps          395.0 ps          33.9 um
-``spare_16_flop``      231.9 ps          395.2 ps          36.9 um
-``spare_14_flop``      232.5 ps          391.7 ps          10.5 um
-``spare_27_flop``      232.6 ps          391.8 ps          23.2 um
-=====================  ================  ================  ==================
+===================  ================  ================  =================
+Flop                 Leaf arrival, FF  Leaf arrival, SS  From ``arb_last``
+===================  ================  ================  =================
+``spare_15_flop_2``  231.7 ps          395.0 ps          33.9 um
+``spare_16_flop``    231.9 ps          395.2 ps          36.9 um
+``spare_14_flop``    232.5 ps          391.7 ps          10.5 um
+``spare_27_flop``    232.6 ps          391.8 ps          23.2 um
+===================  ================  ================  =================
 
 The mean arrival at the registers is 225.1 ps at FF and 395.1 ps at SS, so
 every candidate lies within the 47 ps of port skew, and at SS the
@@ -187,18 +187,18 @@ the payload enable +72.7 ps of setup at SS. The script then estimates the
 new paths on the C0 placement before it routes them. The table gives those
 estimates beside the C0 figures and the routed C1 result.
 
-=======================  ===============  ===============  ===============  ===============
-End, setup SS / hold FF  C0, extracted    C0, placement    C1, placement    C1, extracted
-=======================  ===============  ===============  ===============  ===============
-select flop D                                              210.8 / 13.5     236.5 / 5.7
-payload gate enables     72.1 / 102.0     28.9 / 112.1     -0.2 / 123.4     49.7 / 110.9
-slice 3 write words      276.4 / 37.8     231.1 / 45.0     125.3 / 45.0     156.9 / 37.9
-holding queue parity     142.4 / 68.1     135.8 / 61.7     -71.7 / 61.7     28.6 / 68.1
-``open_seq_q``           449.2 / 33.3     469.7 / 38.3     472.2 / 37.8     458.3 / 33.3
-``timer_q``              259.6 / 41.8     256.0 / 41.8     55.6 / 41.8      59.6 / 41.8
-``timer_full_q``         279.4 / 11.6     270.8 / 11.2     270.8 / 15.3     279.4 / 15.6
-``last_q``               122.0 / 52.6     101.0 / 51.1     80.3 / 48.5      108.9 / 48.9
-=======================  ===============  ===============  ===============  ===============
+=======================  =============  =============  =============  =============
+End, setup SS / hold FF  C0, extracted  C0, placement  C1, placement  C1, extracted
+=======================  =============  =============  =============  =============
+select flop D                                          210.8 / 13.5   236.5 / 5.7
+payload gate enables     72.1 / 102.0   28.9 / 112.1   -0.2 / 123.4   49.7 / 110.9
+slice 3 write words      276.4 / 37.8   231.1 / 45.0   125.3 / 45.0   156.9 / 37.9
+holding queue parity     142.4 / 68.1   135.8 / 61.7   -71.7 / 61.7   28.6 / 68.1
+``open_seq_q``           449.2 / 33.3   469.7 / 38.3   472.2 / 37.8   458.3 / 33.3
+``timer_q``              259.6 / 41.8   256.0 / 41.8   55.6 / 41.8    59.6 / 41.8
+``timer_full_q``         279.4 / 11.6   270.8 / 11.2   270.8 / 15.3   279.4 / 15.6
+``last_q``               122.0 / 52.6   101.0 / 51.1   80.3 / 48.5    108.9 / 48.9
+=======================  =============  =============  =============  =============
 
 Figures in ps, from ``build/c1/reports/eco_summary.txt``. The placement
 estimate reads the payload enable 43 ps worse than the extraction in C0
@@ -228,26 +228,26 @@ clock tree, placement, base layers, pins and outline against the C0 DEF,
 sets goals of no cell added, removed, resized or moved, and plants five
 faults of the two changes.
 
-========================  ======================================================
-Result                    Value
-========================  ======================================================
-Change 1                  2 gates: 1 NOR2, 1 AO22, cluster 25; 1 gate input moved
-Change 2                  4 gates and 1 spare flop: 1 AOI22, 3 INV, clusters 6,
-                          10 and 15; 43 gate inputs moved
-Nets                      6 new, 27 C0 and tie nets rewired, 48 with wires unlike
-                          C0, 15 of them neighbours that the router moved
-Cells                     0 added, removed, moved or resized
-DRC after routing         0 from the router, 0 from the check of the whole block
-Antennas, wiring          0, 0
-Layer XOR against C0      no layer below M1 differs
-Setup, ECO timing         +28.6 ps at SS, one corner a session +28.8 ps
-Hold, ECO timing          +2.6 ps at FF, as in C0
-Equivalence               C1 netlist equal to the C1 RTL; C0 netlist not equal
-                          (exit 1)
-Sign-off                  SIGNOFF PASS in run ``c1_signoff_2``: setup +28.8 ps
-                          at SS, hold +2.6 ps at FF, 37.928 mW of standard-cell
-                          power
-========================  ======================================================
+====================  =======================================================
+Result                Value
+====================  =======================================================
+Change 1              2 gates: 1 NOR2, 1 AO22, cluster 25; 1 gate input moved
+Change 2              4 gates and 1 spare flop: 1 AOI22, 3 INV, clusters 6,
+                      10 and 15; 43 gate inputs moved
+Nets                  6 new, 27 C0 and tie nets rewired, 48 with wires unlike
+                      C0, 15 of them neighbours that the router moved
+Cells                 0 added, removed, moved or resized
+DRC after routing     0 from the router, 0 from the check of the whole block
+Antennas, wiring      0, 0
+Layer XOR against C0  no layer below M1 differs
+Setup, ECO timing     +28.6 ps at SS, one corner a session +28.8 ps
+Hold, ECO timing      +2.6 ps at FF, as in C0
+Equivalence           C1 netlist equal to the C1 RTL; C0 netlist not equal
+                      (exit 1)
+Sign-off              SIGNOFF PASS in run ``c1_signoff_2``: setup +28.8 ps
+                      at SS, hold +2.6 ps at FF, 37.928 mW of standard-cell
+                      power
+====================  =======================================================
 
 The sign-off's own proof compares the routed netlist with a synthesis of
 the C1 RTL. A fresh synthesis builds the parity tree of column 7, whose
@@ -260,9 +260,9 @@ passes (run ``c1_signoff_2``, ``runs/c1_signoff_2.rst``).
 Tests
 -----
 
-==================================================  =====================================================
+==================================================  ====================================================
 Case                                                Where and result
-==================================================  =====================================================
+==================================================  ====================================================
 ``REPLAY_TIMEOUT`` 0xFFFF: timeout replay within    ``test=timer``; passes on the C1 RTL and routed
 the bound, ``TIMEOUTS`` and ``STATUS`` bit 0 set    netlist, fails on the C0 RTL and routed netlist
                                                     (``make c1-timer-netlists``)
@@ -278,7 +278,7 @@ after a core reset                                  windows, C0 moves in every o
 Write-bus stillness over the long set               0 moves on C1 beyond the allowed cases
 Planted faults, two of change 1 and three of        sign-off ``faults``, 5 of 5 caught; the change 2
 change 2                                            faults by ``make c1-writebus``
-==================================================  =====================================================
+==================================================  ====================================================
 
 The directed case counts moves from the cycle after the last data push.
 In that cycle the parity bits of the pushed word load, and after a beat 0

@@ -60,22 +60,22 @@ equal to the RTL in both cases, in 27 s.
 Against C0
 ----------
 
-==============================  ===================  ===================
-Figure                          C0, ``c0_signoff_2``  C1, ``c1_signoff_2``
-==============================  ===================  ===================
-Standard-cell power, workload   37.918 mW            37.928 mW
-Total power                     135.96 mW            135.97 mW
-Setup slack at SS               +72.9 ps             +28.8 ps
-Hold slack at FF                +2.6 ps              +2.6 ps
-Cells at synthesis              26,772               26,864
-Cells placed                    39,083               39,083
-Cell area                       7,335.6 um2          7,335.6 um2
-Wire length                     858,976 um           859,162 um
-Static drop, VDD                1.47%                1.47% (9.27 mV)
-Clock skew, port skew           84.4 ps, 23.8 ps     84.4 ps, 23.8 ps
-Idle share                      9.53%                9.50%
-Mutants, default draw           27 of 30, 17 of 20   27 of 30, 17 of 20
-==============================  ===================  ===================
+=============================  ====================  ====================
+Figure                         C0, ``c0_signoff_2``  C1, ``c1_signoff_2``
+=============================  ====================  ====================
+Standard-cell power, workload  37.918 mW             37.928 mW
+Total power                    135.96 mW             135.97 mW
+Setup slack at SS              +72.9 ps              +28.8 ps
+Hold slack at FF               +2.6 ps               +2.6 ps
+Cells at synthesis             26,772                26,864
+Cells placed                   39,083                39,083
+Cell area                      7,335.6 um2           7,335.6 um2
+Wire length                    858,976 um            859,162 um
+Static drop, VDD               1.47%                 1.47% (9.27 mV)
+Clock skew, port skew          84.4 ps, 23.8 ps      84.4 ps, 23.8 ps
+Idle share                     9.53%                 9.50%
+Mutants, default draw          27 of 30, 17 of 20    27 of 30, 17 of 20
+=============================  ====================  ====================
 
 The setup slack falls because the select now comes from a spare flop 160
 um west of the sequence-field AO32s, through two x1 inverters and the
@@ -114,22 +114,22 @@ SS (``POWER_RESULTS=build/c1``, ``build/signoff/llrb_c1/parasitics``;
 the workload 0.012 mW lower than the sign-off's power check on the same
 layout.
 
-=============================  ===========  ===========  ========  ===========  ===========  ========
-Group                          C0 workload  C1 workload  change    C0 idle      C1 idle      change
-=============================  ===========  ===========  ========  ===========  ===========  ========
-clock tree above gates           0.7459 mW    0.7459 mW  +0.0000    0.7459 mW    0.7459 mW  +0.0000
-clock tree ungated               1.0010 mW    1.0010 mW  +0.0000    1.0010 mW    1.0010 mW  +0.0000
-clock gates                      0.3123 mW    0.3123 mW  +0.0000    0.0819 mW    0.0819 mW  +0.0000
-clock tree below gates           4.6087 mW    4.6102 mW  +0.0015    0.0950 mW    0.0950 mW  +0.0000
-registers ungated                0.7753 mW    0.7794 mW  +0.0041    0.7308 mW    0.7310 mW  +0.0002
-registers gate opens            14.9939 mW   14.9938 mW  -0.0001    0.0525 mW    0.0525 mW  +0.0000
-registers gate closed            0.0252 mW    0.0252 mW  +0.0000    0.3589 mW    0.3589 mW  +0.0000
-hold buffers from inputs         0.2557 mW    0.2557 mW  +0.0000    0.0068 mW    0.0068 mW  +0.0000
-hold buffers inside              0.0501 mW    0.0501 mW  +0.0000    0.0060 mW    0.0060 mW  +0.0000
-other buffers                   11.6508 mW   11.6563 mW  +0.0055    0.3696 mW    0.3610 mW  -0.0086
-other logic                      3.4864 mW    3.4855 mW  -0.0009    0.1623 mW    0.1623 mW  +0.0000
-standard cells                  37.9053 mW   37.9156 mW  +0.0103    3.6106 mW    3.6023 mW  -0.0083
-=============================  ===========  ===========  ========  ===========  ===========  ========
+========================  ===========  ===========  =======  =========  =========  =======
+Group                     C0 workload  C1 workload  change   C0 idle    C1 idle    change
+========================  ===========  ===========  =======  =========  =========  =======
+clock tree above gates    0.7459 mW    0.7459 mW    +0.0000  0.7459 mW  0.7459 mW  +0.0000
+clock tree ungated        1.0010 mW    1.0010 mW    +0.0000  1.0010 mW  1.0010 mW  +0.0000
+clock gates               0.3123 mW    0.3123 mW    +0.0000  0.0819 mW  0.0819 mW  +0.0000
+clock tree below gates    4.6087 mW    4.6102 mW    +0.0015  0.0950 mW  0.0950 mW  +0.0000
+registers ungated         0.7753 mW    0.7794 mW    +0.0041  0.7308 mW  0.7310 mW  +0.0002
+registers gate opens      14.9939 mW   14.9938 mW   -0.0001  0.0525 mW  0.0525 mW  +0.0000
+registers gate closed     0.0252 mW    0.0252 mW    +0.0000  0.3589 mW  0.3589 mW  +0.0000
+hold buffers from inputs  0.2557 mW    0.2557 mW    +0.0000  0.0068 mW  0.0068 mW  +0.0000
+hold buffers inside       0.0501 mW    0.0501 mW    +0.0000  0.0060 mW  0.0060 mW  +0.0000
+other buffers             11.6508 mW   11.6563 mW   +0.0055  0.3696 mW  0.3610 mW  -0.0086
+other logic               3.4864 mW    3.4855 mW    -0.0009  0.1623 mW  0.1623 mW  +0.0000
+standard cells            37.9053 mW   37.9156 mW   +0.0103  3.6106 mW  3.6023 mW  -0.0083
+========================  ===========  ===========  =======  =========  =========  =======
 
 On the workload C1 spends 0.010 mW more. The select flop, its AOI22 and
 inverters and the 160 um of new wire add 0.023 mW in the spares, and the
@@ -141,25 +141,25 @@ between units rests on this script's grouping and was not traced further.
 C1 checks of the same build
 ---------------------------
 
-==========================================  =============================================
-Check                                       Result
-==========================================  =============================================
-``make c1-equivalence``                     EQUIVALENT (exit 0), 27 s
-``make c1-equivalence-c0``                  the C0 routed netlist against the C1 RTL:
-                                            NOT-EQUIVALENT (exit 1), as it must
-``make c1-xor``                             no layer below M1 differs from C0; M2 to M7
-                                            and their vias differ
-``make c1-timer-netlists``                  C0 netlist fails the 0xFFFF case (no expiry
-                                            within 65,651 cycles); C1 netlist passes
-``make c1-writebus``                        6 of 6 runs, the bus moved in 0 of 649
-                                            windows; on C0 it moved in 649 of 649
-``make c1-lockstep``                        45 of 45 runs equal to C0
-``make c1-lockstep-long``                   228 of 228 runs equal to C0; 0 bus moves
-                                            outside the allowed cases; C0 moved its bus
-                                            in every run, and in 2 of the 12 idle windows
-``make c1-lockstep-selftest``               9 passed, 0 failed
-``make check-c0-release``                   C0 netlist and DEF equal to release 1.2's
-==========================================  =============================================
+=============================  =============================================
+Check                          Result
+=============================  =============================================
+``make c1-equivalence``        EQUIVALENT (exit 0), 27 s
+``make c1-equivalence-c0``     the C0 routed netlist against the C1 RTL:
+                               NOT-EQUIVALENT (exit 1), as it must
+``make c1-xor``                no layer below M1 differs from C0; M2 to M7
+                               and their vias differ
+``make c1-timer-netlists``     C0 netlist fails the 0xFFFF case (no expiry
+                               within 65,651 cycles); C1 netlist passes
+``make c1-writebus``           6 of 6 runs, the bus moved in 0 of 649
+                               windows; on C0 it moved in 649 of 649
+``make c1-lockstep``           45 of 45 runs equal to C0
+``make c1-lockstep-long``      228 of 228 runs equal to C0; 0 bus moves
+                               outside the allowed cases; C0 moved its bus
+                               in every run, and in 2 of the 12 idle windows
+``make c1-lockstep-selftest``  9 passed, 0 failed
+``make check-c0-release``      C0 netlist and DEF equal to release 1.2's
+=============================  =============================================
 
 In the long set at depth 1, where a data beat can wait in the input
 register, C1 moved the bus 1,457,270 times when such a beat was taken, as
@@ -177,13 +177,13 @@ flits (``+idle_gap_percent=25``), first with ``arb_last`` held and then
 changing in every cycle of a gap (``+idle_last_moves``), on each layout
 with its sign-off parasitics. Both run the C1 testbench.
 
-======  ====================  ====================  ==========  ==========
-Layout  Idle, ``arb_last``    Idle, ``arb_last``    Difference  Share of
-        held                  moving                            workload
-======  ====================  ====================  ==========  ==========
-C0      3.5088 mW             3.5108 mW             +0.0020 mW  9.26%
-C1      3.5026 mW             3.5043 mW             +0.0017 mW  9.24%
-======  ====================  ====================  ==========  ==========
+======  ==================  ==================  ==========  ========
+Layout  Idle, ``arb_last``  Idle, ``arb_last``  Difference  Share of
+        held                moving                          workload
+======  ==================  ==================  ==========  ========
+C0      3.5088 mW           3.5108 mW           +0.0020 mW  9.26%
+C1      3.5026 mW           3.5043 mW           +0.0017 mW  9.24%
+======  ==================  ==================  ==========  ========
 
 C1 is equal with and without within 0.002 mW, which is what ``arb_last``
 itself costs in its input buffers, ``last_q``, ``offer_last_q`` and the
@@ -198,20 +198,20 @@ The draws of seeds 11 and 23 ran on the same build (``signoff run
 signoff/llrb_c1.toml --only drc,mutants --seed N``, each with its own
 ``--out``). The release run is to repeat them on a clean checkout.
 
-================  =====================  =====================  ===============================================
-Draw              DRC markers beyond a   Mutants caught, main   Survivors
-                  stock block's          draw and control
-================  =====================  =====================  ===============================================
-default (run      0                      27 of 30, 17 of 20     ``llrb_slice.sv:83``, ``llrb_clock_gate.sv:10``,
-``c1_signoff_2``)                                               ``llrb_ingress.sv:116``; ``llrb_hold_queue.sv:105``,
-                                                                ``llrb_ingress.sv:142``, ``llrb_ingress.sv:86``
-seed 11           0 (67,103 stock)       28 of 30, 17 of 20     ``llrb_csr.sv:335``, ``llrb_scheduler.sv:454``;
-                                                                ``llrb_ingress.sv:173``, ``llrb_scheduler.sv:444``,
-                                                                ``llrb_ingress.sv:101``
-seed 23           0 (66,464 stock)       27 of 30, 18 of 20     ``llrb_slice.sv:68``, ``llrb_ingress.sv:147``,
-                                                                ``llrb_csr.sv:191``; ``llrb_csr.sv:265``,
-                                                                ``llrb_ingress.sv:182``
-================  =====================  =====================  ===============================================
+=================  ====================  ====================  ====================================================
+Draw               DRC markers beyond a  Mutants caught, main  Survivors
+                   stock block's         draw and control
+=================  ====================  ====================  ====================================================
+default (run       0                     27 of 30, 17 of 20    ``llrb_slice.sv:83``, ``llrb_clock_gate.sv:10``,
+``c1_signoff_2``)                                              ``llrb_ingress.sv:116``; ``llrb_hold_queue.sv:105``,
+                                                               ``llrb_ingress.sv:142``, ``llrb_ingress.sv:86``
+seed 11            0 (67,103 stock)      28 of 30, 17 of 20    ``llrb_csr.sv:335``, ``llrb_scheduler.sv:454``;
+                                                               ``llrb_ingress.sv:173``, ``llrb_scheduler.sv:444``,
+                                                               ``llrb_ingress.sv:101``
+seed 23            0 (66,464 stock)      27 of 30, 18 of 20    ``llrb_slice.sv:68``, ``llrb_ingress.sv:147``,
+                                                               ``llrb_csr.sv:191``; ``llrb_csr.sv:265``,
+                                                               ``llrb_ingress.sv:182``
+=================  ====================  ====================  ====================================================
 
 Line numbers are those of the C1 RTL copy (``make c1-rtl``). Every
 survivor but one is the C0 survivor of the same draw at the line that the
