@@ -232,6 +232,15 @@ stock block. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 7,336
+   * - release 1.3, C1 part (clean checkout)
+     - ``895444a``
+     - C1 ECO, GDS, sign-off with ``--release``
+     - +28.8
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 7,336
 
 Records
 -------
@@ -272,6 +281,13 @@ Records
   build, with its report lines in ``c1_signoff_2.txt``
 - ``llrb_c1_spares.txt``: the spare map of the C1 layout, which marks the
   seven cells that C1 uses (written by the C1 ECO from its database)
+- ``release_1_3.rst``: the clean-checkout release run of commit
+  ``895444a`` for A0, B0, B1, C0 and C1, with the C1 timer, write-bus and
+  long lockstep runs of the same make run, the C1 seed draws with what each
+  survivor is, and the comparison of the release build with the working
+  build, with the report lines in ``release_1_3_a0.txt``,
+  ``release_1_3_b0.txt``, ``release_1_3_b1.txt``, ``release_1_3_c0.txt`` and
+  ``release_1_3_c1.txt``
 - ``release_1_2.rst``: the clean-checkout release run of commit
   ``a44392b`` for A0, B0, B1 and C0, and the C0 seed draws with what each
   survivor is, with the report lines in ``release_1_2_a0.txt``,

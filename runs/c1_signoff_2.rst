@@ -196,7 +196,8 @@ Seed draws
 
 The draws of seeds 11 and 23 ran on the same build (``signoff run
 signoff/llrb_c1.toml --only drc,mutants --seed N``, each with its own
-``--out``). The release run is to repeat them on a clean checkout.
+``--out``). The release run of release 1.3 repeated them on a clean
+checkout with the same counts and survivors (``release_1_3.rst``).
 
 =================  ====================  ====================  ====================================================
 Draw               DRC markers beyond a  Mutants caught, main  Survivors
@@ -229,6 +230,7 @@ the class of the stored sequence number that is never read back.
 Not checked here
 ----------------
 
-The clean-checkout release run has not been made. The SRAM paths are
+The clean-checkout release run was made after this record, in release
+1.3 (``release_1_3.rst``). The SRAM paths are
 estimates, as in every stepping, because the macro has a typical timing
 view only.
