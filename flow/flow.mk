@@ -6,7 +6,7 @@ FLOW_LOGS     := $(FLOW_RESULTS)/logs
 FLOW_NETLIST  ?= $(FLOW_RESULTS)/1_synth.v
 FLOW_SDC      := constraints/llrb_func.sdc
 CHECK_SDC     ?= $(FLOW_SDC)
-FLOW_SDC_ALL  := $(FLOW_SDC) constraints/llrb_common.sdc /opt/signoff/sdc.tcl
+FLOW_SDC_ALL  := $(FLOW_SDC) constraints/llrb_func_ports.sdc constraints/llrb_common.sdc /opt/signoff/sdc.tcl
 FLOW_COMMON   := flow/setup.tcl flow/settings.tcl tools/layout_hooks.tcl
 FLOW_ENV      := env FLOW_DIR=flow RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS) \
                  NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC)

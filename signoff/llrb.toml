@@ -1,4 +1,4 @@
-include = ["signoff/llrb.limits.toml", "signoff/llrb_bumps.toml", "signoff/llrb_common.toml"]
+include = ["signoff/llrb.limits.toml", "signoff/llrb_bumps.toml", "signoff/llrb_modes.toml", "signoff/llrb_common.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # B1 stepping, a metal-only ECO on the routed B0 database
-include = ["signoff/llrb.limits.toml", "signoff/llrb_bumps.toml", "signoff/llrb_common.toml"]
+include = ["signoff/llrb.limits.toml", "signoff/llrb_bumps.toml", "signoff/llrb_modes.toml", "signoff/llrb_common.toml"]
 design = "build/b1/design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # C0 stepping, a full-layer layout of the B1 function
-include = ["signoff/llrb_c0.limits.toml", "signoff/llrb_bumps.toml", "signoff/llrb_common.toml"]
+include = ["signoff/llrb_c0.limits.toml", "signoff/llrb_bumps.toml", "signoff/llrb_modes.toml", "signoff/llrb_common.toml"]
 design = "build/c0/design.json"
 
 [files]

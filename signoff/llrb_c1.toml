@@ -1,5 +1,5 @@
 # C1 stepping, a metal-only ECO on the routed C0 database
-include = ["signoff/llrb_c0.limits.toml", "signoff/llrb_bumps.toml", "signoff/llrb_common.toml"]
+include = ["signoff/llrb_c0.limits.toml", "signoff/llrb_bumps.toml", "signoff/llrb_modes.toml", "signoff/llrb_common.toml"]
 design = "build/c1/design.json"
 
 [files]

@@ -1,17 +1,9 @@
-# Settings that A0, B0 and B1 share
+# Settings that every stepping shares
 
 patience = 3
 
 # axi_clk is core_clk divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "axi_clk"]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/llrb_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/llrb_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

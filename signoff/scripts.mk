@@ -3,7 +3,7 @@
 SCRIPTS          := signoff/scripts
 SCRIPTS_BUILD    := $(BUILD)/scripts
 SCRIPTS_SELFTEST := $(SCRIPTS_BUILD)/selftest
-SCRIPTS_CONFIG   := signoff/$(TOP)_common.toml
+SCRIPTS_CONFIG   := signoff/$(TOP)_modes.toml
 SCRIPTS_RUN      := python3 -B $(SCRIPTS)/run_check.py
 KIT_MODELS       := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
