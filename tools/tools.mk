@@ -153,3 +153,26 @@ c1-equivalence-c0: c1-rtl $(SYNTH_LIB_DIR)/unpacked.txt
 	test $$status -ne 0
 
 .PHONY: c1-synth c1-equivalence c1-equivalence-c0
+
+# D0 synthesis of the C1 RTL with the D0 patch, against the D0 constraints,
+# and equivalence of a D0 netlist with it. D0_NETLIST picks the netlist to
+# prove.
+D0_SYNTH_NETLIST  = $(D0_DIR)/1_synth.v
+D0_SYNTH_LOG      = $(D0_DIR)/1_synth.log
+D0_NETLIST       ?= $(D0_DIR)/3_place.v
+
+d0-synth: d0-rtl $(SYNTH_LIB_DIR)/unpacked.txt
+	flow/run_stage.sh d0_synth -o $(D0_SYNTH_NETLIST) -o $(D0_SYNTH_LOG) \
+	  $$(for file in $(D0_DIR)/design.json $(D0_SOURCES); do echo "-i $$file"; done) \
+	  $(addprefix -i ,$(sort $(wildcard constraints/*.sdc)) tools/synth.tcl tools/sources.tcl /opt/signoff/sdc.tcl) \
+	  -l $(D0_DIR)/synth.log -- \
+	  env SYNTH_VERSION="$$($(SYNTH_TOOL) --version)" $(SYNTH_TOOL) tools/synth.tcl \
+	  netlist=$(D0_SYNTH_NETLIST) log=$(D0_SYNTH_LOG) reports=$(D0_DIR)/synth libs=$(SYNTH_LIB_DIR) \
+	  sources="$(D0_SOURCES)" sdc=constraints/llrb_d0_func.sdc
+	cat $(D0_SYNTH_LOG)
+
+d0-equivalence: d0-place $(SYNTH_LIB_DIR)/unpacked.txt
+	BUILD=$(BUILD) THREADS=$(THREADS) EQ_WORK=$(D0_DIR)/eqcheck EQ_STAGES=$(D0_DIR)/synth/stages SOURCES="$(D0_SOURCES)" \
+	  tools/eqcheck.sh $(D0_NETLIST)
+
+.PHONY: d0-synth d0-equivalence
