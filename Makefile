@@ -21,6 +21,7 @@ include c0/c0.mk
 include eco/c1.mk
 include eco/c1_lockstep.mk
 include d0/d0.mk
+include d0/d0_lockstep.mk
 include rtl/depth.mk
 
 # Compare the committed bump list with the one the grid stage wrote

@@ -19,9 +19,9 @@ C1_LOCKSTEP_LONG_RUNS ?= random:1001-1028:1000000 reset:1031-1045:1000000 timer:
 # Commands of a lockstep set: check name, folder, C1 design.json, depths,
 # runs, time-out, then run_check's options
 c1_lockstep = $(SCRIPTS_RUN) $(1) --timeout $(6) --log $(2)/$(1).log --out $(2)/$(1).txt $(7) -- \
-  python3 -B tests/c1_lockstep/run.py --name $(1) --reference $(C0_DIR)/design.json --design $(3) \
-  --models $(C1_LOCKSTEP_MODELS) --simulator '$(SIM_FILELIST)' --depths $(4) --runs $(5) --jobs $(C1_LOCKSTEP_JOBS) \
-  --work $(2) --out $(2)/$(1).txt
+  python3 -B tests/c1_lockstep/run.py --name $(1) --reference $(C0_DIR)/design.json --reference-stepping c0 \
+  --suffix _c0 --design $(3) --design-stepping c1 --design-internals --models $(C1_LOCKSTEP_MODELS) \
+  --simulator '$(SIM_FILELIST)' --depths $(4) --runs $(5) --jobs $(C1_LOCKSTEP_JOBS) --work $(2) --out $(2)/$(1).txt
 
 .PHONY: c1-lockstep c1-lockstep-long c1-lockstep-selftest c1-writebus
 

@@ -1,21 +1,27 @@
-// C1 against C0 lockstep harness
+// Stepping lockstep harness
 
 `timescale 1ns/1ps
+
+// The runner defines the LOCKSTEP_ macros at the head of its copy of this
+// file, so this file does not compile on its own.
 
 module c1_lockstep;
 
   parameter int HOLD_FLITS = 3;
 
-  localparam real CORE_PERIOD_NS = 0.943;
-  localparam int  WORDS          = 2 * HOLD_FLITS;
-  localparam int  COPIES         = 32;
-  localparam int  MODE_CYCLES    = 20000;
-  localparam int  SETTLE_CYCLES  = 40;
-  localparam int  SHOWN          = 10;
-  localparam int  RESET_CYCLES   = 8;
-  localparam int  SMALL_LIMIT    = 300;
-  localparam int  LARGE_LIMIT    = 16'h8000;
-  localparam int  TOP_LIMIT      = 16'hFFFE;
+  localparam real   CORE_PERIOD_NS = 0.943;
+  localparam int    WORDS          = 2 * HOLD_FLITS;
+  localparam int    COPIES         = 32;
+  localparam int    MODE_CYCLES    = 20000;
+  localparam int    SETTLE_CYCLES  = 40;
+  localparam int    SHOWN          = 10;
+  localparam int    RESET_CYCLES   = 8;
+  localparam int    SMALL_LIMIT    = 300;
+  localparam int    LARGE_LIMIT    = 16'h8000;
+  localparam int    TOP_LIMIT      = 16'hFFFE;
+  localparam int    FULL_LIMIT     = 16'hFFFF;
+  localparam string REFERENCE_NAME = `LOCKSTEP_REFERENCE_NAME;
+  localparam string DESIGN_NAME    = `LOCKSTEP_DESIGN_NAME;
 
   // Inputs of both designs
   logic          core_clk = 1'b0;
@@ -39,59 +45,61 @@ module c1_lockstep;
   logic [7:0]    s_axi_araddr = '0;
   logic          s_axi_rready = 1'b1;
 
-  // Outputs of each design
-  logic          c0_arb_ready, c1_arb_ready;
-  logic          c0_tx_valid, c1_tx_valid;
-  logic          c0_tx_last, c1_tx_last;
-  logic [1023:0] c0_tx_data, c1_tx_data;
-  logic [9:0]    c0_tx_seq, c1_tx_seq;
-  logic          c0_retrain, c1_retrain;
-  logic          c0_awready, c1_awready;
-  logic          c0_wready, c1_wready;
-  logic          c0_bvalid, c1_bvalid;
-  logic [1:0]    c0_bresp, c1_bresp;
-  logic          c0_arready, c1_arready;
-  logic          c0_rvalid, c1_rvalid;
-  logic [31:0]   c0_rdata, c1_rdata;
-  logic [1:0]    c0_rresp, c1_rresp;
-  logic [31:0]   c0_scan_out, c1_scan_out;
+  // Outputs of the reference and of the design under test
+  logic          reference_arb_ready, dut_arb_ready;
+  logic          reference_tx_valid, dut_tx_valid;
+  logic          reference_tx_last, dut_tx_last;
+  logic [1023:0] reference_tx_data, dut_tx_data;
+  logic [9:0]    reference_tx_seq, dut_tx_seq;
+  logic          reference_retrain, dut_retrain;
+  logic          reference_awready, dut_awready;
+  logic          reference_wready, dut_wready;
+  logic          reference_bvalid, dut_bvalid;
+  logic [1:0]    reference_bresp, dut_bresp;
+  logic          reference_arready, dut_arready;
+  logic          reference_rvalid, dut_rvalid;
+  logic [31:0]   reference_rdata, dut_rdata;
+  logic [1:0]    reference_rresp, dut_rresp;
+  logic [31:0]   reference_scan_out, dut_scan_out;
 
-  llrb_c0 #(
+  `LOCKSTEP_REFERENCE #(
     .HOLD_FLITS (HOLD_FLITS)
-  ) c0 (
+  ) reference (
     .core_clk, .core_rst_n, .axi_clk, .axi_rst_n,
-    .arb_valid, .arb_last, .arb_data, .arb_ready (c0_arb_ready),
-    .phy_tx_valid (c0_tx_valid), .phy_tx_last (c0_tx_last), .phy_tx_data (c0_tx_data), .phy_tx_seq (c0_tx_seq),
-    .phy_tx_almost_full, .phy_rx_valid, .phy_rx_type, .phy_rx_seq, .phy_retrain (c0_retrain),
-    .s_axi_awvalid, .s_axi_awready (c0_awready), .s_axi_awaddr,
-    .s_axi_wvalid, .s_axi_wready (c0_wready), .s_axi_wdata, .s_axi_wstrb,
-    .s_axi_bvalid (c0_bvalid), .s_axi_bready, .s_axi_bresp (c0_bresp),
-    .s_axi_arvalid, .s_axi_arready (c0_arready), .s_axi_araddr,
-    .s_axi_rvalid (c0_rvalid), .s_axi_rready, .s_axi_rdata (c0_rdata), .s_axi_rresp (c0_rresp),
-    .scan_en (1'b0), .scan_mode (1'b0), .scan_in (32'b0), .scan_out (c0_scan_out)
+    .arb_valid, .arb_last, .arb_data, .arb_ready (reference_arb_ready),
+    .phy_tx_valid (reference_tx_valid), .phy_tx_last (reference_tx_last), .phy_tx_data (reference_tx_data),
+    .phy_tx_seq (reference_tx_seq), .phy_tx_almost_full, .phy_rx_valid, .phy_rx_type, .phy_rx_seq,
+    .phy_retrain (reference_retrain),
+    .s_axi_awvalid, .s_axi_awready (reference_awready), .s_axi_awaddr,
+    .s_axi_wvalid, .s_axi_wready (reference_wready), .s_axi_wdata, .s_axi_wstrb,
+    .s_axi_bvalid (reference_bvalid), .s_axi_bready, .s_axi_bresp (reference_bresp),
+    .s_axi_arvalid, .s_axi_arready (reference_arready), .s_axi_araddr,
+    .s_axi_rvalid (reference_rvalid), .s_axi_rready, .s_axi_rdata (reference_rdata), .s_axi_rresp (reference_rresp),
+    .scan_en (1'b0), .scan_mode (1'b0), .scan_in (32'b0), .scan_out (reference_scan_out)
   );
 
   llrb #(
     .HOLD_FLITS (HOLD_FLITS)
-  ) c1 (
+  ) dut (
     .core_clk, .core_rst_n, .axi_clk, .axi_rst_n,
-    .arb_valid, .arb_last, .arb_data, .arb_ready (c1_arb_ready),
-    .phy_tx_valid (c1_tx_valid), .phy_tx_last (c1_tx_last), .phy_tx_data (c1_tx_data), .phy_tx_seq (c1_tx_seq),
-    .phy_tx_almost_full, .phy_rx_valid, .phy_rx_type, .phy_rx_seq, .phy_retrain (c1_retrain),
-    .s_axi_awvalid, .s_axi_awready (c1_awready), .s_axi_awaddr,
-    .s_axi_wvalid, .s_axi_wready (c1_wready), .s_axi_wdata, .s_axi_wstrb,
-    .s_axi_bvalid (c1_bvalid), .s_axi_bready, .s_axi_bresp (c1_bresp),
-    .s_axi_arvalid, .s_axi_arready (c1_arready), .s_axi_araddr,
-    .s_axi_rvalid (c1_rvalid), .s_axi_rready, .s_axi_rdata (c1_rdata), .s_axi_rresp (c1_rresp),
-    .scan_en (1'b0), .scan_mode (1'b0), .scan_in (32'b0), .scan_out (c1_scan_out)
+    .arb_valid, .arb_last, .arb_data, .arb_ready (dut_arb_ready),
+    .phy_tx_valid (dut_tx_valid), .phy_tx_last (dut_tx_last), .phy_tx_data (dut_tx_data), .phy_tx_seq (dut_tx_seq),
+    .phy_tx_almost_full, .phy_rx_valid, .phy_rx_type, .phy_rx_seq, .phy_retrain (dut_retrain),
+    .s_axi_awvalid, .s_axi_awready (dut_awready), .s_axi_awaddr,
+    .s_axi_wvalid, .s_axi_wready (dut_wready), .s_axi_wdata, .s_axi_wstrb,
+    .s_axi_bvalid (dut_bvalid), .s_axi_bready, .s_axi_bresp (dut_bresp),
+    .s_axi_arvalid, .s_axi_arready (dut_arready), .s_axi_araddr,
+    .s_axi_rvalid (dut_rvalid), .s_axi_rready, .s_axi_rdata (dut_rdata), .s_axi_rresp (dut_rresp),
+    .scan_en (1'b0), .scan_mode (1'b0), .scan_in (32'b0), .scan_out (dut_scan_out)
   );
 
-  wire [1172:0] c0_outputs = {c0_arb_ready, c0_tx_valid, c0_tx_last, c0_tx_data, c0_tx_seq, c0_retrain,
-                              c0_awready, c0_wready, c0_bvalid, c0_bresp, c0_arready, c0_rvalid, c0_rdata,
-                              c0_rresp, c0_scan_out};
-  wire [1172:0] c1_outputs = {c1_arb_ready, c1_tx_valid, c1_tx_last, c1_tx_data, c1_tx_seq, c1_retrain,
-                              c1_awready, c1_wready, c1_bvalid, c1_bresp, c1_arready, c1_rvalid, c1_rdata,
-                              c1_rresp, c1_scan_out};
+  wire [1172:0] reference_outputs = {reference_arb_ready, reference_tx_valid, reference_tx_last, reference_tx_data,
+                                     reference_tx_seq, reference_retrain, reference_awready, reference_wready,
+                                     reference_bvalid, reference_bresp, reference_arready, reference_rvalid,
+                                     reference_rdata, reference_rresp, reference_scan_out};
+  wire [1172:0] dut_outputs = {dut_arb_ready, dut_tx_valid, dut_tx_last, dut_tx_data, dut_tx_seq, dut_retrain,
+                               dut_awready, dut_wready, dut_bvalid, dut_bresp, dut_arready, dut_rvalid, dut_rdata,
+                               dut_rresp, dut_scan_out};
 
   // Run settings
   longint cycle = 0;
@@ -116,7 +124,7 @@ module c1_lockstep;
   longint flag_cycles = 0, flag_rise_compare = 0, flag_rise_update = 0, full_cycles = 0, stall_cycles = 0;
   longint header_count [4];
   longint limit_writes = 0, limit_mid_count = 0, limit_below_count = 0, deaf_cycles = 0;
-  longint expiries = 0, expiries_small = 0, expiries_large = 0, expiries_top = 0;
+  longint expiries = 0, expiries_small = 0, expiries_large = 0, expiries_top = 0, expiries_full = 0;
 
   // ARB/MUX driver state
   bit            offer = 1'b0;
@@ -136,7 +144,7 @@ module c1_lockstep;
   // Header silence, set by the AXI driver in the timer mode
   longint deaf_until = 0;
 
-  // Link partner state, followed from the C0 ports
+  // Link partner state, followed from the reference ports
   logic [9:0] partner_ack = 10'd1023;
   logic [9:0] partner_sent = 10'd1023;
 
@@ -253,9 +261,10 @@ module c1_lockstep;
     // Drive other data while the reset holds the beat off, so that a cut
     // beat 1 taken after it loads a payload that differs. The data changes
     // only while arb_ready is low, so the noise is never taken.
-    if (offer && c0_arb_ready !== 1'b1 && (!core_rst_n || c0.core_port_reset === 1'b1) && $urandom_range(0, 1) == 0)
+    if (offer && reference_arb_ready !== 1'b1 && (!core_rst_n || reference.core_port_reset === 1'b1)
+        && $urandom_range(0, 1) == 0)
       arb_data = random_beat();
-    ready_seen = c0_arb_ready === 1'b1;
+    ready_seen = reference_arb_ready === 1'b1;
     if (quiet_length > 0 && quiet_left == 0 && $urandom_range(0, 9999) < 3) quiet_left = quiet_length;
   endfunction
 
@@ -336,7 +345,7 @@ module c1_lockstep;
     arb_last  = offer ? second : toggle;
     arb_data  = !offer ? random_beat() : second ? beat1 : beat0;
     if (bus_window && !offer && core_rst_n) toggle_cycles++;
-    ready_seen = c0_arb_ready === 1'b1;
+    ready_seen = reference_arb_ready === 1'b1;
   endfunction
 
   // Receive headers: acknowledges, NAKs and selective NAKs of sent flits,
@@ -413,7 +422,7 @@ module c1_lockstep;
       default: begin
         phy_tx_almost_full = 1'b0;
         if (pulse_wait > 0) pulse_wait--;
-        else if (c0.compare_stage === (mode == "pulse_update")) begin
+        else if (reference.compare_stage === (mode == "pulse_update")) begin
           phy_tx_almost_full = 1'b1;
           pulse_wait = $urandom_range(200, 500);
         end
@@ -423,50 +432,64 @@ module c1_lockstep;
 
   // Compare every output in every cycle
   function automatic void compare_ports();
-    if (c0_outputs !== c1_outputs) begin
+    if (reference_outputs !== dut_outputs) begin
       port_mismatches++;
       if (port_mismatches <= SHOWN)
         $display("LOCKSTEP MISMATCH cycle %0d: ready %b/%b valid %b/%b last %b/%b seq %h/%h data %h/%h retrain %b/%b axi %b/%b rdata %h/%h",
-                 cycle, c0_arb_ready, c1_arb_ready, c0_tx_valid, c1_tx_valid, c0_tx_last, c1_tx_last,
-                 c0_tx_seq, c1_tx_seq, c0_tx_data[63:0], c1_tx_data[63:0], c0_retrain, c1_retrain,
-                 {c0_awready, c0_wready, c0_bvalid, c0_bresp, c0_arready, c0_rvalid, c0_rresp},
-                 {c1_awready, c1_wready, c1_bvalid, c1_bresp, c1_arready, c1_rvalid, c1_rresp}, c0_rdata, c1_rdata);
+                 cycle, reference_arb_ready, dut_arb_ready, reference_tx_valid, dut_tx_valid, reference_tx_last,
+                 dut_tx_last, reference_tx_seq, dut_tx_seq, reference_tx_data[63:0], dut_tx_data[63:0],
+                 reference_retrain, dut_retrain,
+                 {reference_awready, reference_wready, reference_bvalid, reference_bresp, reference_arready,
+                  reference_rvalid, reference_rresp},
+                 {dut_awready, dut_wready, dut_bvalid, dut_bresp, dut_arready, dut_rvalid, dut_rresp},
+                 reference_rdata, dut_rdata);
     end
-    if (cycle > SETTLE_CYCLES && $isunknown(c1_outputs)) begin
+    if (cycle > SETTLE_CYCLES && $isunknown(dut_outputs)) begin
       unknown_outputs++;
-      if (unknown_outputs <= SHOWN) $display("LOCKSTEP UNKNOWN cycle %0d: a C1 output is X or Z", cycle);
+      if (unknown_outputs <= SHOWN) $display("LOCKSTEP UNKNOWN cycle %0d: a %s output is X or Z", cycle,
+                                             DESIGN_NAME.toupper());
     end
   endfunction
 
-  // Count the data beats taken and not yet written by C0. The first beat
-  // after a core reset is discarded if it is a beat 1, so it is not counted.
+  // Count the data beats taken and not yet written by the reference. The
+  // first beat after a core reset is discarded if it is a beat 1, so it is
+  // not counted.
   function automatic void count_in_flight();
-    if (c0.core_reset === 1'b1) begin
+    if (reference.core_reset === 1'b1) begin
       in_flight  = 0;
       reset_seen = 1'b1;
-    end else if (c0.u_slice0.write_q === 1'b1) begin
+    end else if (reference.u_slice0.write_q === 1'b1) begin
       in_flight--;
     end
-    if (in_flight < 0) $display("LOCKSTEP ERROR cycle %0d: C0 wrote more data beats than were taken", cycle);
-    settled = in_flight == 0 && c0.core_reset !== 1'b1 && c1.core_reset !== 1'b1 ? settled + 1 : 0;
+    if (in_flight < 0)
+      $display("LOCKSTEP ERROR cycle %0d: %s wrote more data beats than were taken", cycle, REFERENCE_NAME.toupper());
+`ifdef LOCKSTEP_DESIGN_INTERNALS
+    settled = in_flight == 0 && reference.core_reset !== 1'b1 && dut.core_reset !== 1'b1 ? settled + 1 : 0;
+`else
+    settled = in_flight == 0 && reference.core_reset !== 1'b1 ? settled + 1 : 0;
+`endif
   endfunction
 
   // Follow the sent flits for the link partner, and count events
   function automatic void count_events();
-    if (c0_tx_valid === 1'b1 && c0_tx_last === 1'b1 && c0_tx_data[1:0] != 2'b00
-        && serial_distance(partner_ack, c0_tx_seq) <= 300
-        && serial_distance(partner_ack, c0_tx_seq) > serial_distance(partner_ack, partner_sent))
-      partner_sent = c0_tx_seq;
-    if (c0_tx_valid === 1'b1) sent_beats++;
+    if (reference_tx_valid === 1'b1 && reference_tx_last === 1'b1 && reference_tx_data[1:0] != 2'b00
+        && serial_distance(partner_ack, reference_tx_seq) <= 300
+        && serial_distance(partner_ack, reference_tx_seq) > serial_distance(partner_ack, partner_sent))
+      partner_sent = reference_tx_seq;
+    if (reference_tx_valid === 1'b1) sent_beats++;
     if (phy_tx_almost_full) flag_cycles++;
     if (core_rst_n && phy_tx_almost_full && !flag_last) begin
-      if (c0.compare_stage === 1'b1) flag_rise_compare++;
+      if (reference.compare_stage === 1'b1) flag_rise_compare++;
       else flag_rise_update++;
     end
     flag_last = phy_tx_almost_full;
-    if (c0.u_ingress.held_q >= 256) full_cycles++;
-    if (c1.u_ingress.stall === 1'b1) stall_cycles++;
-    if (c0.u_scheduler.beat_valid === 1'b1 && c0.u_scheduler.beat_replay === 1'b1) replay_beats++;
+    if (reference.u_ingress.held_q >= 256) full_cycles++;
+`ifdef LOCKSTEP_DESIGN_INTERNALS
+    if (dut.u_ingress.stall === 1'b1) stall_cycles++;
+`else
+    if (reference.u_ingress.stall === 1'b1) stall_cycles++;
+`endif
+    if (reference.u_scheduler.beat_valid === 1'b1 && reference.u_scheduler.beat_replay === 1'b1) replay_beats++;
   endfunction
 
   // Count expiries by the limit that they met, and limits that change
@@ -474,18 +497,22 @@ module c1_lockstep;
   logic [15:0] limit_last = 16'h1000;
 
   function automatic void count_timer();
-    if (c0.replay_timeout === 16'hFFFF && limit_last !== 16'hFFFF)
+`ifndef LOCKSTEP_LIMIT_FFFF
+    if (reference.replay_timeout === 16'hFFFF && limit_last !== 16'hFFFF)
       $display("LOCKSTEP ERROR cycle %0d: REPLAY_TIMEOUT holds 0xFFFF, where C1 differs from C0", cycle);
-    if (c0.core_reset !== 1'b1 && c0.replay_timeout !== limit_last) begin
-      if (c0.u_scheduler.timer_q != 16'd0) limit_mid_count++;
-      if (c0.u_scheduler.timer_q != 16'd0 && c0.replay_timeout <= c0.u_scheduler.timer_q) limit_below_count++;
+`endif
+    if (reference.core_reset !== 1'b1 && reference.replay_timeout !== limit_last) begin
+      if (reference.u_scheduler.timer_q != 16'd0) limit_mid_count++;
+      if (reference.u_scheduler.timer_q != 16'd0 && reference.replay_timeout <= reference.u_scheduler.timer_q)
+        limit_below_count++;
     end
-    limit_last = c0.replay_timeout;
-    if (c0.event_timeout === 1'b1) begin
+    limit_last = reference.replay_timeout;
+    if (reference.event_timeout === 1'b1) begin
       expiries++;
-      if (c0.replay_timeout <= SMALL_LIMIT) expiries_small++;
-      if (c0.replay_timeout >= LARGE_LIMIT) expiries_large++;
-      if (c0.replay_timeout == TOP_LIMIT) expiries_top++;
+      if (reference.replay_timeout <= SMALL_LIMIT) expiries_small++;
+      if (reference.replay_timeout >= LARGE_LIMIT) expiries_large++;
+      if (reference.replay_timeout == TOP_LIMIT) expiries_top++;
+      if (reference.replay_timeout == FULL_LIMIT) expiries_full++;
     end
   endfunction
 
@@ -564,14 +591,14 @@ module c1_lockstep;
       .clk            (core_clk), \
       .active         (started), \
       .cycle          (cycle), \
-      .reference_ce   (c0.SLICE.MACRO.ce), \
-      .reference_we   (c0.SLICE.MACRO.we), \
-      .reference_addr (c0.SLICE.MACRO.addr), \
-      .reference_data (c0.SLICE.MACRO.write_data), \
-      .design_ce      (c1.SLICE.MACRO.ce), \
-      .design_we      (c1.SLICE.MACRO.we), \
-      .design_addr    (c1.SLICE.MACRO.addr), \
-      .design_data    (c1.SLICE.MACRO.write_data), \
+      .reference_ce   (reference.SLICE.MACRO.ce), \
+      .reference_we   (reference.SLICE.MACRO.we), \
+      .reference_addr (reference.SLICE.MACRO.addr), \
+      .reference_data (reference.SLICE.MACRO.write_data), \
+      .design_ce      (dut.SLICE.MACRO.ce), \
+      .design_we      (dut.SLICE.MACRO.we), \
+      .design_addr    (dut.SLICE.MACRO.addr), \
+      .design_data    (dut.SLICE.MACRO.write_data), \
       .writes         (macro_writes[INDEX]), \
       .mismatches     (macro_mismatches[INDEX]) \
     );
@@ -595,7 +622,7 @@ module c1_lockstep;
 
   `undef LOCKSTEP_MACRO
 
-  // Parity of every C1 bank word written, column k of a bank in macro k
+  // Parity of every bank word that the design writes, column k of a bank in macro k
   longint parity_writes [2];
   longint parity_errors [2];
 
@@ -606,22 +633,22 @@ module c1_lockstep;
       .clk     (core_clk), \
       .active  (started), \
       .cycle   (cycle), \
-      .write   ({c1.u_slice3.u_bank``NUMBER``_column1.ce & c1.u_slice3.u_bank``NUMBER``_column1.we, \
-                 c1.u_slice3.u_bank``NUMBER``_column0.ce & c1.u_slice3.u_bank``NUMBER``_column0.we, \
-                 c1.u_slice2.u_bank``NUMBER``_column1.ce & c1.u_slice2.u_bank``NUMBER``_column1.we, \
-                 c1.u_slice2.u_bank``NUMBER``_column0.ce & c1.u_slice2.u_bank``NUMBER``_column0.we, \
-                 c1.u_slice1.u_bank``NUMBER``_column1.ce & c1.u_slice1.u_bank``NUMBER``_column1.we, \
-                 c1.u_slice1.u_bank``NUMBER``_column0.ce & c1.u_slice1.u_bank``NUMBER``_column0.we, \
-                 c1.u_slice0.u_bank``NUMBER``_column1.ce & c1.u_slice0.u_bank``NUMBER``_column1.we, \
-                 c1.u_slice0.u_bank``NUMBER``_column0.ce & c1.u_slice0.u_bank``NUMBER``_column0.we}), \
-      .address ({c1.u_slice3.u_bank``NUMBER``_column1.addr, c1.u_slice3.u_bank``NUMBER``_column0.addr, \
-                 c1.u_slice2.u_bank``NUMBER``_column1.addr, c1.u_slice2.u_bank``NUMBER``_column0.addr, \
-                 c1.u_slice1.u_bank``NUMBER``_column1.addr, c1.u_slice1.u_bank``NUMBER``_column0.addr, \
-                 c1.u_slice0.u_bank``NUMBER``_column1.addr, c1.u_slice0.u_bank``NUMBER``_column0.addr}), \
-      .word    ({c1.u_slice3.u_bank``NUMBER``_column1.write_data, c1.u_slice3.u_bank``NUMBER``_column0.write_data, \
-                 c1.u_slice2.u_bank``NUMBER``_column1.write_data, c1.u_slice2.u_bank``NUMBER``_column0.write_data, \
-                 c1.u_slice1.u_bank``NUMBER``_column1.write_data, c1.u_slice1.u_bank``NUMBER``_column0.write_data, \
-                 c1.u_slice0.u_bank``NUMBER``_column1.write_data, c1.u_slice0.u_bank``NUMBER``_column0.write_data}), \
+      .write   ({dut.u_slice3.u_bank``NUMBER``_column1.ce & dut.u_slice3.u_bank``NUMBER``_column1.we, \
+                 dut.u_slice3.u_bank``NUMBER``_column0.ce & dut.u_slice3.u_bank``NUMBER``_column0.we, \
+                 dut.u_slice2.u_bank``NUMBER``_column1.ce & dut.u_slice2.u_bank``NUMBER``_column1.we, \
+                 dut.u_slice2.u_bank``NUMBER``_column0.ce & dut.u_slice2.u_bank``NUMBER``_column0.we, \
+                 dut.u_slice1.u_bank``NUMBER``_column1.ce & dut.u_slice1.u_bank``NUMBER``_column1.we, \
+                 dut.u_slice1.u_bank``NUMBER``_column0.ce & dut.u_slice1.u_bank``NUMBER``_column0.we, \
+                 dut.u_slice0.u_bank``NUMBER``_column1.ce & dut.u_slice0.u_bank``NUMBER``_column1.we, \
+                 dut.u_slice0.u_bank``NUMBER``_column0.ce & dut.u_slice0.u_bank``NUMBER``_column0.we}), \
+      .address ({dut.u_slice3.u_bank``NUMBER``_column1.addr, dut.u_slice3.u_bank``NUMBER``_column0.addr, \
+                 dut.u_slice2.u_bank``NUMBER``_column1.addr, dut.u_slice2.u_bank``NUMBER``_column0.addr, \
+                 dut.u_slice1.u_bank``NUMBER``_column1.addr, dut.u_slice1.u_bank``NUMBER``_column0.addr, \
+                 dut.u_slice0.u_bank``NUMBER``_column1.addr, dut.u_slice0.u_bank``NUMBER``_column0.addr}), \
+      .word    ({dut.u_slice3.u_bank``NUMBER``_column1.write_data, dut.u_slice3.u_bank``NUMBER``_column0.write_data, \
+                 dut.u_slice2.u_bank``NUMBER``_column1.write_data, dut.u_slice2.u_bank``NUMBER``_column0.write_data, \
+                 dut.u_slice1.u_bank``NUMBER``_column1.write_data, dut.u_slice1.u_bank``NUMBER``_column0.write_data, \
+                 dut.u_slice0.u_bank``NUMBER``_column1.write_data, dut.u_slice0.u_bank``NUMBER``_column0.write_data}), \
       .writes  (parity_writes[NUMBER]), \
       .errors  (parity_errors[NUMBER]) \
     );
@@ -631,27 +658,25 @@ module c1_lockstep;
 
   `undef LOCKSTEP_BANK
 
-  // Take select copies of every slice of both designs, in slice, group and part order
-  logic [COPIES-1:0][WORDS-1:0] c0_take_copies, c1_take_copies;
-
-  for (genvar group = 0; group < 4; group++) begin : g_take_group
-    for (genvar part = 0; part < 2; part++) begin : g_take_part
-      assign c0_take_copies[0*8 + group*2 + part] = c0.u_slice0.g_group[group].g_select[part].take_q;
-      assign c0_take_copies[1*8 + group*2 + part] = c0.u_slice1.g_group[group].g_select[part].take_q;
-      assign c0_take_copies[2*8 + group*2 + part] = c0.u_slice2.g_group[group].g_select[part].take_q;
-      assign c0_take_copies[3*8 + group*2 + part] = c0.u_slice3.g_group[group].g_select[part].take_q;
-      assign c1_take_copies[0*8 + group*2 + part] = c1.u_slice0.g_group[group].g_select[part].take_q;
-      assign c1_take_copies[1*8 + group*2 + part] = c1.u_slice1.g_group[group].g_select[part].take_q;
-      assign c1_take_copies[2*8 + group*2 + part] = c1.u_slice2.g_group[group].g_select[part].take_q;
-      assign c1_take_copies[3*8 + group*2 + part] = c1.u_slice3.g_group[group].g_select[part].take_q;
+  // Take select copies of every slice, in slice, group and part order
+  `define LOCKSTEP_TAKE(COPIES_NAME, DESIGN) \
+    for (genvar group = 0; group < 4; group++) begin : g_``COPIES_NAME``_group \
+      for (genvar part = 0; part < 2; part++) begin : g_part \
+        assign COPIES_NAME[0*8 + group*2 + part] = DESIGN.u_slice0.g_group[group].g_select[part].take_q; \
+        assign COPIES_NAME[1*8 + group*2 + part] = DESIGN.u_slice1.g_group[group].g_select[part].take_q; \
+        assign COPIES_NAME[2*8 + group*2 + part] = DESIGN.u_slice2.g_group[group].g_select[part].take_q; \
+        assign COPIES_NAME[3*8 + group*2 + part] = DESIGN.u_slice3.g_group[group].g_select[part].take_q; \
+      end \
     end
-  end
 
-  // Write path invariants of C1, and the NOP-only window of both
-  longint full_pushes, overwrites, empty_takes, late_parity, take_errors, stray_loads;
-  longint straight_beats, entry_beats, still_cycles, still_moves;
-  longint c0_full_pushes, c0_overwrites, c0_empty_takes, c0_late_parity, c0_take_errors, c0_stray_loads;
-  longint c0_straight_beats, c0_entry_beats, c0_still_cycles, c0_still_moves;
+  logic [COPIES-1:0][WORDS-1:0] reference_take_copies;
+
+  `LOCKSTEP_TAKE(reference_take_copies, reference)
+
+  // Write path invariants and NOP-only window of the reference
+  longint reference_full_pushes, reference_overwrites, reference_empty_takes, reference_late_parity;
+  longint reference_take_errors, reference_stray_loads, reference_straight_beats, reference_entry_beats;
+  longint reference_still_cycles, reference_still_moves;
   logic   still_window;
 
   assign still_window = nop_after > 0 && cycle > nop_after && settled > 4;
@@ -688,20 +713,16 @@ module c1_lockstep;
       .still_moves    (PREFIX``still_moves) \
     );
 
-  `LOCKSTEP_WRITE_PATH(u_write_path, c1, c1_take_copies, )
-  `LOCKSTEP_WRITE_PATH(u_c0_write_path, c0, c0_take_copies, c0_)
+  `LOCKSTEP_WRITE_PATH(u_reference_write_path, reference, reference_take_copies, reference_)
 
-  `undef LOCKSTEP_WRITE_PATH
+  // Write bus stillness of the reference in every cycle
+  longint reference_bus_moves, reference_bus_wait_moves, reference_bus_after_push, reference_bus_cut_moves;
+  longint reference_bus_reset_moves, reference_window_cycles, reference_window_moves, reference_window_episodes;
+  longint reference_moved_episodes;
 
-  // Write bus stillness in every cycle, of both designs
-  longint bus_moves, bus_wait_moves, bus_after_push, bus_cut_moves, bus_reset_moves;
-  longint window_cycles, window_moves, window_episodes, moved_episodes;
-  longint c0_bus_moves, c0_bus_wait_moves, c0_bus_after_push, c0_bus_cut_moves, c0_bus_reset_moves, c0_window_cycles, c0_window_moves;
-  longint c0_window_episodes, c0_moved_episodes;
-
-  `define LOCKSTEP_BUS(INSTANCE, DESIGN, PREFIX) \
+  `define LOCKSTEP_BUS(INSTANCE, DESIGN, LABEL, PREFIX) \
     c1_lockstep_bus #( \
-      .NAME (`"DESIGN`") \
+      .NAME (LABEL) \
     ) INSTANCE ( \
       .clk             (core_clk), \
       .active          (started), \
@@ -723,9 +744,25 @@ module c1_lockstep;
       .moved_episodes  (PREFIX``moved_episodes) \
     );
 
-  `LOCKSTEP_BUS(u_bus, c1, )
-  `LOCKSTEP_BUS(u_c0_bus, c0, c0_)
+  `LOCKSTEP_BUS(u_reference_bus, reference, REFERENCE_NAME, reference_)
 
+  // Check the internals of the design under test only where they have the
+  // names of the reference. A later stepping that retimes or renames the
+  // write path leaves these out and is judged at its ports and macros.
+`ifdef LOCKSTEP_DESIGN_INTERNALS
+  logic [COPIES-1:0][WORDS-1:0] dut_take_copies;
+  longint full_pushes, overwrites, empty_takes, late_parity, take_errors, stray_loads;
+  longint straight_beats, entry_beats, still_cycles, still_moves;
+  longint bus_moves, bus_wait_moves, bus_after_push, bus_cut_moves, bus_reset_moves;
+  longint window_cycles, window_moves, window_episodes, moved_episodes;
+
+  `LOCKSTEP_TAKE(dut_take_copies, dut)
+  `LOCKSTEP_WRITE_PATH(u_write_path, dut, dut_take_copies, )
+  `LOCKSTEP_BUS(u_bus, dut, DESIGN_NAME, )
+`endif
+
+  `undef LOCKSTEP_TAKE
+  `undef LOCKSTEP_WRITE_PATH
   `undef LOCKSTEP_BUS
 
   // AXI: write REPLAY_TIMEOUT at random times, the timer counting or not,
@@ -733,9 +770,9 @@ module c1_lockstep;
   logic aw_done, w_done, ar_done;
 
   always @(posedge axi_clk) begin
-    aw_done <= s_axi_awvalid & c0_awready;
-    w_done  <= s_axi_wvalid & c0_wready;
-    ar_done <= s_axi_arvalid & c0_arready;
+    aw_done <= s_axi_awvalid & reference_awready;
+    w_done  <= s_axi_wvalid & reference_wready;
+    ar_done <= s_axi_arvalid & reference_arready;
   end
 
   task automatic axi_write(logic [7:0] address, logic [31:0] data);
@@ -782,7 +819,8 @@ module c1_lockstep;
     s_axi_arvalid = 1'b0;
   endtask
 
-  // Limits of 0xFFFE and less only, since C1 differs from C0 at 0xFFFF
+  // Write 0xFFFF only against a C1 or later reference, since C1 differs
+  // from C0 there
   function automatic int pick_limit();
     int pick;
     pick = $urandom_range(0, 99);
@@ -790,6 +828,9 @@ module c1_lockstep;
     if (pick < 43) return 0;
     if (pick < 68) return $urandom_range(SMALL_LIMIT + 1, 4000);
     if (pick < 85) return $urandom_range(4001, TOP_LIMIT - 1);
+`ifdef LOCKSTEP_LIMIT_FFFF
+    if (pick >= 93) return FULL_LIMIT;
+`endif
     return TOP_LIMIT;
   endfunction
 
@@ -797,6 +838,12 @@ module c1_lockstep;
     axi_write(8'h10, {16'($urandom), 16'(limit)});
     limit_writes++;
   endtask
+
+`ifdef LOCKSTEP_LIMIT_FFFF
+  localparam int PLANS = 4;
+`else
+  localparam int PLANS = 3;
+`endif
 
   initial begin
     int limit;
@@ -815,16 +862,17 @@ module c1_lockstep;
       write_limit(pick_limit());
 
       // Hold a large limit with the partner deaf until past its expiry: the
-      // largest limit as it stands, or another limit written mid-count,
-      // below the count or above it, in turn
+      // limit 0xFFFE as it stands, another limit written mid-count, below
+      // the count or above it, and where it is written, 0xFFFF as it stands,
+      // in turn
       if (mode == "timer") begin
-        plan  = (plan + 1) % 3;
-        limit = plan == 0 ? TOP_LIMIT : $urandom_range(4001, TOP_LIMIT - 1);
+        plan  = (plan + 1) % PLANS;
+        limit = plan == 0 ? TOP_LIMIT : plan == 3 ? FULL_LIMIT : $urandom_range(4001, TOP_LIMIT - 1);
         write_limit(limit);
         deaf_until = cycle + limit + $urandom_range(200, 3000);
-        if (plan != 0) begin
+        if (plan == 1 || plan == 2) begin
           repeat ($urandom_range(limit / 8, limit / 2)) @(posedge axi_clk);
-          count = int'(c0.u_scheduler.timer_q);
+          count = int'(reference.u_scheduler.timer_q);
           if (plan == 1 || count >= TOP_LIMIT) begin
             write_limit($urandom_range(1, count > 1 ? count : 1));
           end else begin
@@ -838,10 +886,16 @@ module c1_lockstep;
     end
   end
 
-  // Print the result line that the runner reads
+  function automatic string figure(string key, longint value);
+    return $sformatf(" %s %0d", key, value);
+  endfunction
+
+  // Print the result line that the runner reads, the figures of the
+  // reference's write path under the reference's name
   task automatic finish_run();
     longint writes, mismatches, parity_checks, parity_misses, errors;
     string  line;
+    string  prefix;
     writes = 0;
     mismatches = 0;
     for (int macro = 0; macro < 16; macro++) begin
@@ -850,34 +904,50 @@ module c1_lockstep;
     end
     parity_checks = parity_writes[0] + parity_writes[1];
     parity_misses = parity_errors[0] + parity_errors[1];
-    errors = port_mismatches + unknown_outputs + mismatches + parity_misses + full_pushes + overwrites + empty_takes
-             + late_parity + take_errors + stray_loads + entry_beats + bus_moves + window_moves
-             + (mode == "idle" ? still_moves : 0);
-    line = $sformatf("LOCKSTEP RESULT depth %0d seed %0d mode %s cycles %0d", HOLD_FLITS, seed, mode, cycle);
-    line = {line, $sformatf(" port_mismatches %0d unknown_outputs %0d macro_mismatches %0d parity_errors %0d",
-                            port_mismatches, unknown_outputs, mismatches, parity_misses)};
-    line = {line, $sformatf(" full_pushes %0d overwrites %0d empty_takes %0d late_parity %0d take_errors %0d",
-                            full_pushes, overwrites, empty_takes, late_parity, take_errors)};
-    line = {line, $sformatf(" stray_loads %0d entry_beats %0d straight_beats %0d still_moves %0d still_cycles %0d",
-                            stray_loads, entry_beats, straight_beats, still_moves, still_cycles)};
-    line = {line, $sformatf(" bus_moves %0d bus_wait_moves %0d bus_after_push %0d bus_cut_moves %0d bus_reset_moves %0d",
-                            bus_moves, bus_wait_moves, bus_after_push, bus_cut_moves, bus_reset_moves)};
-    line = {line, $sformatf(" window_moves %0d window_cycles %0d window_episodes %0d moved_episodes %0d toggle_cycles %0d",
-                            window_moves, window_cycles, window_episodes, moved_episodes, toggle_cycles)};
-    line = {line, $sformatf(" c0_bus_moves %0d c0_bus_wait_moves %0d c0_bus_after_push %0d c0_bus_cut_moves %0d",
-                            c0_bus_moves, c0_bus_wait_moves, c0_bus_after_push, c0_bus_cut_moves)};
-    line = {line, $sformatf(" c0_still_moves %0d", c0_still_moves)};
-    line = {line, $sformatf(" c0_window_moves %0d c0_moved_episodes %0d", c0_window_moves, c0_moved_episodes)};
-    line = {line, $sformatf(" beats_taken %0d beats_sent %0d replay_beats %0d resets %0d full_cycles %0d stall_cycles %0d",
-                            taken_beats, sent_beats, replay_beats, resets, full_cycles, stall_cycles)};
-    line = {line, $sformatf(" flag_cycles %0d flag_rise_compare %0d flag_rise_update %0d",
-                            flag_cycles, flag_rise_compare, flag_rise_update)};
-    line = {line, $sformatf(" headers_none %0d acks %0d naks %0d selective_naks %0d macro_writes %0d bank_writes %0d",
-                            header_count[0], header_count[1], header_count[2], header_count[3], writes, parity_checks)};
-    line = {line, $sformatf(" limit_writes %0d limit_mid_count %0d limit_below_count %0d deaf_cycles %0d",
-                            limit_writes, limit_mid_count, limit_below_count, deaf_cycles)};
-    line = {line, $sformatf(" expiries %0d expiries_small %0d expiries_large %0d expiries_top %0d",
-                            expiries, expiries_small, expiries_large, expiries_top)};
+    errors = port_mismatches + unknown_outputs + mismatches + parity_misses;
+    line = $sformatf("LOCKSTEP RESULT depth %0d seed %0d mode %s cycles %0d reference %s design %s", HOLD_FLITS, seed,
+                     mode, cycle, REFERENCE_NAME, DESIGN_NAME);
+    line = {line, figure("port_mismatches", port_mismatches), figure("unknown_outputs", unknown_outputs),
+            figure("macro_mismatches", mismatches), figure("parity_errors", parity_misses)};
+`ifdef LOCKSTEP_DESIGN_INTERNALS
+    errors += full_pushes + overwrites + empty_takes + late_parity + take_errors + stray_loads + entry_beats + bus_moves
+              + window_moves + (mode == "idle" ? still_moves : 0);
+    line = {line, figure("full_pushes", full_pushes), figure("overwrites", overwrites),
+            figure("empty_takes", empty_takes), figure("late_parity", late_parity), figure("take_errors", take_errors),
+            figure("stray_loads", stray_loads), figure("entry_beats", entry_beats),
+            figure("straight_beats", straight_beats), figure("still_moves", still_moves),
+            figure("still_cycles", still_cycles)};
+    line = {line, figure("bus_moves", bus_moves), figure("bus_wait_moves", bus_wait_moves),
+            figure("bus_after_push", bus_after_push), figure("bus_cut_moves", bus_cut_moves),
+            figure("bus_reset_moves", bus_reset_moves), figure("window_moves", window_moves),
+            figure("window_cycles", window_cycles), figure("window_episodes", window_episodes),
+            figure("moved_episodes", moved_episodes)};
+`endif
+    prefix = {REFERENCE_NAME, "_"};
+    line = {line, figure({prefix, "bus_moves"}, reference_bus_moves),
+            figure({prefix, "bus_wait_moves"}, reference_bus_wait_moves),
+            figure({prefix, "bus_after_push"}, reference_bus_after_push),
+            figure({prefix, "bus_cut_moves"}, reference_bus_cut_moves),
+            figure({prefix, "bus_reset_moves"}, reference_bus_reset_moves),
+            figure({prefix, "still_moves"}, reference_still_moves),
+            figure({prefix, "still_cycles"}, reference_still_cycles),
+            figure({prefix, "window_moves"}, reference_window_moves),
+            figure({prefix, "window_cycles"}, reference_window_cycles),
+            figure({prefix, "window_episodes"}, reference_window_episodes),
+            figure({prefix, "moved_episodes"}, reference_moved_episodes)};
+    line = {line, figure("toggle_cycles", toggle_cycles), figure("beats_taken", taken_beats),
+            figure("beats_sent", sent_beats), figure("replay_beats", replay_beats), figure("resets", resets),
+            figure("full_cycles", full_cycles), figure("stall_cycles", stall_cycles)};
+    line = {line, figure("flag_cycles", flag_cycles), figure("flag_rise_compare", flag_rise_compare),
+            figure("flag_rise_update", flag_rise_update)};
+    line = {line, figure("headers_none", header_count[0]), figure("acks", header_count[1]),
+            figure("naks", header_count[2]), figure("selective_naks", header_count[3]),
+            figure("macro_writes", writes), figure("bank_writes", parity_checks)};
+    line = {line, figure("limit_writes", limit_writes), figure("limit_mid_count", limit_mid_count),
+            figure("limit_below_count", limit_below_count), figure("deaf_cycles", deaf_cycles)};
+    line = {line, figure("expiries", expiries), figure("expiries_small", expiries_small),
+            figure("expiries_large", expiries_large), figure("expiries_top", expiries_top),
+            figure("expiries_full", expiries_full)};
     $display("%s", line);
     $display("LOCKSTEP %s", errors == 0 ? "PASS" : "FAIL");
     $finish;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Plant a C1 mutant in a copy of the C1 RTL
+# Plant a mutant in a copy of a stepping's RTL
 
 import argparse
 import json
@@ -7,8 +7,8 @@ import os
 import shutil
 import sys
 
-# Each mutant replaces one passage of the C1 RTL
-MUTANTS = {
+# Each C1 mutant replaces one passage of the C1 RTL
+C1_MUTANTS = {
     # bus selects of C0, from last_q and open_nop_q
     "bus_select": (
         "llrb_ingress.sv",
@@ -43,11 +43,49 @@ MUTANTS = {
     ),
 }
 
+# Each D0 mutant replaces one passage of the D0 RTL, and the port
+# comparison must catch it in every run of its mode: mode, file, passage,
+# replacement
+D0_MUTANTS = {
+    # phy_tx_last one cycle late
+    "tx_last_late": (
+        "random", "llrb_merger.sv",
+        "  assign phy_tx_last          = last_q;\n",
+        "  logic last_late_q;\n\n  always_ff @(posedge clk) last_late_q <= last_q;\n\n"
+        "  assign phy_tx_last          = last_late_q;\n",
+    ),
+    # replay pass that skips every other flit
+    "replay_skip": (
+        "random", "llrb_scheduler.sv",
+        "pointer_q <= replay_go ? pointer + 10'd1 : pointer;",
+        "pointer_q <= replay_go ? pointer + 10'd2 : pointer;",
+    ),
+    # timer of C0, which wraps at 0xFFFF and misses the expiry there
+    "timer_wrap": (
+        "timer", "llrb_scheduler.sv",
+        "~timer_full_q & timer_q != 16'hFFFF) begin",
+        "~timer_full_q) begin",
+    ),
+}
+
+if set(C1_MUTANTS) & set(D0_MUTANTS):
+    sys.exit(f"plant: the C1 and D0 mutants share the names {sorted(set(C1_MUTANTS) & set(D0_MUTANTS))}")
+MUTANTS = {**C1_MUTANTS, **{name: entry[1:] for name, entry in D0_MUTANTS.items()}}
+
 parser = argparse.ArgumentParser()
-parser.add_argument("name", choices=sorted(MUTANTS))
-parser.add_argument("--design", required=True, help="C1 design.json, whose files lie in one rtl/ folder")
-parser.add_argument("--to", required=True, help="folder of the copy, emptied first")
+parser.add_argument("name", nargs="?", choices=sorted(MUTANTS))
+parser.add_argument("--list", choices=["c1", "d0"], help="print the mutants of a stepping, a D0 mutant as NAME:MODE")
+parser.add_argument("--design", help="design.json of the stepping, whose files lie in one rtl/ folder")
+parser.add_argument("--to", help="folder of the copy, emptied first")
 args = parser.parse_args()
+
+# List the mutants
+if args.list:
+    names = sorted(C1_MUTANTS) if args.list == "c1" else [f"{name}:{entry[0]}" for name, entry in D0_MUTANTS.items()]
+    print("\n".join(names))
+    sys.exit(0)
+if not (args.name and args.design and args.to):
+    parser.error("give a mutant, --design and --to, or --list")
 
 # Copy the RTL folder and the design.json that lists it
 with open(args.design, encoding="utf-8") as handle:
@@ -57,7 +95,7 @@ if len(folders) != 1:
     sys.exit(f"plant: the files of {args.design} lie in {len(folders)} folders, not one")
 source = folders.pop()
 if os.path.abspath(args.to) == os.path.abspath(os.path.dirname(source)):
-    sys.exit(f"plant: {args.to} is the C1 build itself")
+    sys.exit(f"plant: {args.to} is the build of {args.design} itself")
 shutil.rmtree(args.to, ignore_errors=True)
 shutil.copytree(source, os.path.join(args.to, "rtl"))
 copy = os.path.join(args.to, "rtl")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# C1 against C0 lockstep runs
+# Stepping lockstep runs
 
 import argparse
 import concurrent.futures
@@ -20,25 +20,25 @@ PARTS = [os.path.join(HERE, "c1_lockstep_macro.sv"), os.path.join(HERE, "c1_lock
          os.path.join(ROOT, "tests", "c0_lockstep", "c0_lockstep_parity.sv"),
          os.path.join(ROOT, "tests", "c0_lockstep", "c0_lockstep_write_path.sv")]
 DEPTH_LINE = re.compile(r"^(  parameter int HOLD_FLITS = )\d+;$", re.M)
-SUFFIX = "_c0"
 
 # Counts of the result line that fail a run, and those that it reports
 # A data beat that waits in the input register (at depth 1 only) loads the
 # payload register when it is taken, so the bus moves to it ahead of its
 # push. That is a data beat's move, which the specification allows, and it
 # is reported, not failed.
-ERRORS = ["port_mismatches", "unknown_outputs", "macro_mismatches", "parity_errors", "full_pushes", "overwrites",
-          "empty_takes", "late_parity", "take_errors", "stray_loads", "entry_beats", "bus_moves", "window_moves"]
+PORT_ERRORS = ["port_mismatches", "unknown_outputs", "macro_mismatches", "parity_errors"]
+INTERNAL_ERRORS = ["full_pushes", "overwrites", "empty_takes", "late_parity", "take_errors", "stray_loads",
+                   "entry_beats", "bus_moves", "window_moves"]
 STILLNESS = ["bus_moves", "window_moves"]
-FIGURES = ["straight_beats", "still_moves", "still_cycles", "bus_wait_moves", "bus_after_push", "bus_cut_moves",
-           "bus_reset_moves",
-           "window_cycles",
-           "window_episodes", "moved_episodes", "toggle_cycles", "c0_bus_moves", "c0_bus_wait_moves", "c0_bus_after_push",
-           "c0_bus_cut_moves", "c0_still_moves", "c0_window_moves", "c0_moved_episodes", "beats_taken", "beats_sent",
-           "replay_beats", "resets", "full_cycles", "stall_cycles", "flag_cycles", "flag_rise_compare",
-           "flag_rise_update", "headers_none", "acks", "naks", "selective_naks", "macro_writes", "bank_writes",
-           "limit_writes", "limit_mid_count", "limit_below_count", "deaf_cycles", "expiries", "expiries_small",
-           "expiries_large", "expiries_top"]
+INTERNAL_FIGURES = ["straight_beats", "still_moves", "still_cycles", "bus_wait_moves", "bus_after_push",
+                    "bus_cut_moves", "bus_reset_moves", "window_cycles", "window_episodes", "moved_episodes"]
+REFERENCE_FIGURES = ["bus_moves", "bus_wait_moves", "bus_after_push", "bus_cut_moves", "still_moves", "window_moves",
+                     "moved_episodes"]
+REFERENCE_REACH = ["still_cycles", "window_cycles", "window_episodes"]
+EVENTS = ["beats_taken", "beats_sent", "replay_beats", "resets", "full_cycles", "stall_cycles", "flag_cycles",
+          "flag_rise_compare", "flag_rise_update", "headers_none", "acks", "naks", "selective_naks", "macro_writes",
+          "bank_writes", "limit_writes", "limit_mid_count", "limit_below_count", "deaf_cycles", "expiries",
+          "expiries_small", "expiries_large", "expiries_top"]
 
 # What each mode must reach for its run to count
 RANDOM_REACH = ["naks", "selective_naks", "replay_beats", "flag_rise_compare", "flag_rise_update", "expiries_small",
@@ -58,8 +58,16 @@ ABSENT = {"pulse_compare": ["flag_rise_update"], "pulse_update": ["flag_rise_com
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--name", default="c1_lockstep", help="name of the check in its verdict line")
-parser.add_argument("--reference", required=True, help="C0 design.json, simulated with its modules renamed")
-parser.add_argument("--design", required=True, help="design.json of the C1 RTL under test")
+parser.add_argument("--reference", required=True, help="design.json of the reference, simulated with its modules renamed")
+parser.add_argument("--reference-stepping", required=True, help="name of the reference stepping, such as c0")
+parser.add_argument("--suffix", required=True, help="suffix of the reference's module names, such as _c0")
+parser.add_argument("--design", required=True, help="design.json of the RTL under test")
+parser.add_argument("--design-stepping", required=True, help="name of the stepping under test, such as c1")
+parser.add_argument("--design-internals", action="store_true",
+                    help="check the write path and write bus of the design under test as well, which must have "
+                         "the internal names of the reference")
+parser.add_argument("--limit-ffff", action="store_true",
+                    help="write REPLAY_TIMEOUT 0xFFFF too, for a reference of C1 or later")
 parser.add_argument("--models", nargs="+", required=True, help="cell and macro models that the RTL instantiates")
 parser.add_argument("--simulator", required=True, help="the command that compiles and runs {top} from the list {sources}")
 parser.add_argument("--depths", nargs="+", type=int, required=True)
@@ -72,6 +80,20 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 NAME = args.name
+REFERENCE = args.reference_stepping
+DESIGN = args.design_stepping
+INTERNALS = args.design_internals
+ERRORS = PORT_ERRORS + (INTERNAL_ERRORS if INTERNALS else [])
+FIGURES = ((INTERNAL_FIGURES if INTERNALS else []) + ["toggle_cycles"]
+           + [f"{REFERENCE}_{key}" for key in REFERENCE_FIGURES + ([] if INTERNALS else REFERENCE_REACH)]
+           + EVENTS + (["expiries_full"] if args.limit_ffff else []))
+if args.limit_ffff:
+    REACH["timer"] = REACH["timer"] + ["expiries_full"]
+
+
+def reach_key(key):
+    """Name the figure of a reach, the reference's where the design's internals go unchecked."""
+    return f"{REFERENCE}_{key}" if not INTERNALS and key in INTERNAL_FIGURES else key
 
 
 def read_sources(design_path):
@@ -113,6 +135,11 @@ def parse_run(text):
 
 
 # Read the inputs
+for stepping in (REFERENCE, DESIGN):
+    if not re.fullmatch(r"[a-z][a-z0-9]*", stepping):
+        cannot_run(NAME, args.out, f"the stepping name '{stepping}' is not a lower-case word")
+if args.suffix != f"_{REFERENCE}":
+    cannot_run(NAME, args.out, f"the suffix {args.suffix} does not name the reference stepping {REFERENCE}")
 try:
     reference_sources, reference_includes = read_sources(args.reference)
     design_sources, design_includes = read_sources(args.design)
@@ -134,11 +161,14 @@ except ValueError as error:
     cannot_run(NAME, args.out, str(error))
 if any(depth not in (1, 2, 3) for depth in args.depths):
     cannot_run(NAME, args.out, f"HOLD_FLITS must be 1, 2 or 3, not {args.depths}")
-say(NAME, f"C0 RTL from {args.reference}, C1 RTL from {args.design}, {len(design_sources)} files each")
+say(NAME, f"{REFERENCE.upper()} RTL from {args.reference}, {DESIGN.upper()} RTL from {args.design}, "
+          f"{len(design_sources)} files each")
+say(NAME, f"internals of {DESIGN.upper()} {'checked' if INTERNALS else 'not checked'}, REPLAY_TIMEOUT "
+          f"{'up to 0xFFFF' if args.limit_ffff else 'up to 0xFFFE'}")
 
-# Copy the C0 RTL with every module name suffixed, so that both designs
-# elaborate in one simulation
-reference_folder = os.path.join(args.work, "c0_rtl")
+# Copy the reference RTL with every module name suffixed, so that both
+# designs elaborate in one simulation
+reference_folder = os.path.join(args.work, f"{REFERENCE}_rtl")
 os.makedirs(reference_folder, exist_ok=True)
 texts = {}
 for path in reference_sources:
@@ -146,22 +176,30 @@ for path in reference_sources:
         texts[path] = handle.read()
 modules = sorted({name for text in texts.values() for name in re.findall(r"^\s*module\s+(\w+)", text, re.M)})
 if "llrb" not in modules:
-    cannot_run(NAME, args.out, f"no module llrb in the C0 RTL of {args.reference}")
+    cannot_run(NAME, args.out, f"no module llrb in the {REFERENCE.upper()} RTL of {args.reference}")
 module_name = re.compile(r"\b(" + "|".join(modules) + r")\b")
 reference_copies = []
 for path, text in texts.items():
     stem = os.path.splitext(os.path.basename(path))[0]
-    copy = os.path.join(reference_folder, f"{stem}{SUFFIX}.sv")
+    copy = os.path.join(reference_folder, f"{stem}{args.suffix}.sv")
     with open(copy, "w", encoding="utf-8") as handle:
-        handle.write(module_name.sub(rf"\1{SUFFIX}", text))
+        handle.write(module_name.sub(rf"\1{args.suffix}", text))
     reference_copies.append(copy)
-say(NAME, f"C0 copy in {reference_folder}: {len(modules)} modules renamed with {SUFFIX}")
+say(NAME, f"{REFERENCE.upper()} copy in {reference_folder}: {len(modules)} modules renamed with {args.suffix}")
 
-# Write the harness top and the file list of each depth
+# Write the harness top and the file list of each depth, with the steppings
+# and the checks of this run defined at the head of the top
 with open(top_source, encoding="utf-8") as handle:
     top_text = handle.read()
 if len(DEPTH_LINE.findall(top_text)) != 1:
     cannot_run(NAME, args.out, f"no single HOLD_FLITS default in {top_source}")
+defines = [f"`define LOCKSTEP_REFERENCE llrb{args.suffix}", f'`define LOCKSTEP_REFERENCE_NAME "{REFERENCE}"',
+           f'`define LOCKSTEP_DESIGN_NAME "{DESIGN}"']
+if INTERNALS:
+    defines.append("`define LOCKSTEP_DESIGN_INTERNALS")
+if args.limit_ffff:
+    defines.append("`define LOCKSTEP_LIMIT_FFFF")
+top_text = "\n".join(defines) + "\n\n" + top_text
 listings = {}
 for depth in args.depths:
     folder = os.path.join(args.work, f"d{depth}")
@@ -219,7 +257,8 @@ def simulate(index, depth, mode, kind, seed, cycles, plusargs):
     except (KeyError, ValueError):
         numbers = None
     if numbers is None or len(verdicts) != 1 or values.get("mode") != kind or numbers["depth"] != depth \
-            or numbers["seed"] != seed or numbers["cycles"] != cycles:
+            or numbers["seed"] != seed or numbers["cycles"] != cycles or values.get("reference") != REFERENCE \
+            or values.get("design") != DESIGN:
         result["kinds"] = ["unparsed"]
         result["reason"] = f"no single result line for this run ({len(found)} result, {len(verdicts)} verdict lines)"
         return result
@@ -227,10 +266,10 @@ def simulate(index, depth, mode, kind, seed, cycles, plusargs):
 
     # Judge the counts, then what the mode had to reach
     result["kinds"] = [key for key in ERRORS if numbers[key] > 0]
-    if kind == "idle" and numbers["still_moves"] > 0:
+    if INTERNALS and kind == "idle" and numbers["still_moves"] > 0:
         result["kinds"].append("still_moves")
-    missed = [key for key in REACH[kind] if numbers[key] == 0]
-    missed += [key for key in ABSENT.get(kind, []) if numbers[key] > 0]
+    missed = [reach_key(key) for key in REACH[kind] if numbers[reach_key(key)] == 0]
+    missed += [reach_key(key) for key in ABSENT.get(kind, []) if numbers[reach_key(key)] > 0]
     result["kinds"] += [f"reach:{key}" for key in missed]
     reasons = [f"{key} {numbers[key]}" for key in result["kinds"] if not key.startswith("reach:")]
     reasons += [f"{key} {numbers[key]} in a {kind} run" for key in missed]
@@ -246,17 +285,30 @@ def describe(result):
     values = result["values"]
     if result["kinds"]:
         return f"{result['label']}: FAIL {result['reason']}, see {result['log']}"
+    expiries = (f"{values['expiries']} expiries ({values['expiries_small']} small, {values['expiries_large']} large, "
+                f"{values['expiries_top']} at 0xFFFE"
+                + (f", {values['expiries_full']} at 0xFFFF)" if args.limit_ffff else ")"))
+    if not INTERNALS:
+        text = (f"{result['label']}: PASS {values['cycles']} cycles, 0 port mismatches, 0 macro mismatches "
+                f"({values['macro_writes']} writes), {values['resets']} resets, {values['naks']} NAKs, "
+                f"{values['replay_beats']} replayed beats, {expiries}, {values['limit_mid_count']} limits written "
+                f"mid-count")
+        if result["kind"] == "idle":
+            text += f", {values[reach_key('still_cycles')]} NOP-only cycles"
+        if result["kind"] in ("bus_flit", "bus_reset"):
+            text += (f", {values[reach_key('window_episodes')]} windows of {values[reach_key('window_cycles')]} "
+                     f"cycles")
+        return f"{text}, {result['seconds']:.0f} s"
     text = (f"{result['label']}: PASS {values['cycles']} cycles, 0 mismatches, 0 invariant errors, "
             f"0 write bus moves ({values['bus_after_push']} after a push, {values['bus_cut_moves']} on a cut beat 1; "
-            f"C0 {values['c0_bus_moves']}), {values['resets']} resets, {values['naks']} NAKs, "
-            f"{values['expiries']} expiries ({values['expiries_small']} small, {values['expiries_large']} large, "
-            f"{values['expiries_top']} at 0xFFFE), {values['limit_mid_count']} limits written mid-count, "
+            f"{REFERENCE.upper()} {values[f'{REFERENCE}_bus_moves']}), {values['resets']} resets, "
+            f"{values['naks']} NAKs, {expiries}, {values['limit_mid_count']} limits written mid-count, "
             f"{values['bank_writes']} bank writes checked")
     if result["kind"] == "idle":
         text += f", {values['still_cycles']} NOP-only cycles still"
     if result["kind"] in ("bus_flit", "bus_reset"):
         text += (f", {values['window_episodes']} windows of {values['window_cycles']} cycles still "
-                 f"(C0 moved in {values['c0_moved_episodes']})")
+                 f"({REFERENCE.upper()} moved in {values[f'{REFERENCE}_moved_episodes']})")
     return f"{text}, {result['seconds']:.0f} s"
 
 
@@ -272,39 +324,60 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as poo
         say(NAME, f"[{len(results)}/{len(simulations)}] {describe(result)}")
 results.sort(key=lambda result: result["index"])
 
-# Sum each depth, with the stillness of C0 beside C1's
-lines = [f"c0 {args.reference}", f"c1 {args.design}", f"runs {' '.join(args.runs)}"]
+# Sum each depth, with the stillness of the reference beside that of the
+# design where its internals are checked
+lines = [f"{REFERENCE} {args.reference}", f"{DESIGN} {args.design}", f"runs {' '.join(args.runs)}"]
 for result in results:
     values = " ".join(f"{key} {value}" for key, value in result["values"].items() if key not in ("depth", "seed", "cycles"))
     verdict = "FAIL " + result["reason"] if result["kinds"] else "PASS"
     lines.append(f"run depth {result['depth']} mode {result['mode']} seed {result['seed']} cycles {result['cycles']} "
                  f"{values} verdict {verdict}")
+prefix = f"{REFERENCE}_"
 for depth in args.depths:
     mine = [result for result in results if result["depth"] == depth]
     passed = sum(not result["kinds"] for result in mine)
+    idle = [result for result in mine if result["kind"] == "idle"]
+    if not INTERNALS:
+        keys = ["cycles", *ERRORS, "resets", "naks", "selective_naks", "replay_beats", "flag_rise_compare",
+                "flag_rise_update", "expiries", "expiries_small", "expiries_large", "expiries_top",
+                *(["expiries_full"] if args.limit_ffff else []), "limit_mid_count", "limit_below_count",
+                "macro_writes", "bank_writes", f"{prefix}still_cycles", f"{prefix}window_episodes"]
+        totals = {key: sum(result["values"].get(key, 0) for result in mine) for key in keys}
+        lines.append(f"depth {depth} runs {len(mine)} passed {passed} "
+                     + " ".join(f"{key} {value}" for key, value in totals.items()))
+        say(NAME, f"HOLD_FLITS {depth}: {passed} of {len(mine)} runs passed, {totals['cycles']} cycles, "
+                  f"{totals['port_mismatches']} port mismatches, {totals['unknown_outputs']} unknown outputs, "
+                  f"{totals['macro_mismatches']} macro mismatches ({totals['macro_writes']} writes), "
+                  f"{totals['parity_errors']} parity errors, {totals['resets']} resets, {totals['naks']} NAKs, "
+                  f"{totals['replay_beats']} replayed beats, {totals['expiries']} expiries "
+                  f"({totals['expiries_top']} at 0xFFFE"
+                  + (f", {totals['expiries_full']} at 0xFFFF)" if args.limit_ffff else ")")
+                  + f", {totals['limit_mid_count']} limits written mid-count")
+        continue
     totals = {key: sum(result["values"].get(key, 0) for result in mine)
-              for key in ["cycles", *ERRORS, "bus_wait_moves", "bus_after_push", "bus_cut_moves", "bus_reset_moves", "c0_bus_moves",
-                          "c0_bus_wait_moves", "c0_bus_cut_moves", "window_episodes", "c0_moved_episodes", "resets",
-                          "naks", "selective_naks", "expiries", "expiries_small", "expiries_large", "expiries_top",
+              for key in ["cycles", *ERRORS, "bus_wait_moves", "bus_after_push", "bus_cut_moves", "bus_reset_moves",
+                          f"{prefix}bus_moves", f"{prefix}bus_wait_moves", f"{prefix}bus_cut_moves", "window_episodes",
+                          f"{prefix}moved_episodes", "resets", "naks", "selective_naks", "expiries", "expiries_small",
+                          "expiries_large", "expiries_top", *(["expiries_full"] if args.limit_ffff else []),
                           "limit_mid_count", "limit_below_count", "flag_rise_compare", "flag_rise_update",
                           "replay_beats", "bank_writes"]}
-    idle = [result for result in mine if result["kind"] == "idle"]
     totals["still_moves"] = sum(result["values"].get("still_moves", 0) for result in idle)
-    totals["c0_still_moves"] = sum(result["values"].get("c0_still_moves", 0) for result in idle)
-    totals["c0_bus_runs"] = sum(result["values"].get("c0_bus_moves", 0) + result["values"].get("c0_bus_wait_moves", 0)
-                                > 0 for result in mine)
-    totals["c0_still_runs"] = sum(result["values"].get("c0_still_moves", 0) > 0 for result in idle)
+    totals[f"{prefix}still_moves"] = sum(result["values"].get(f"{prefix}still_moves", 0) for result in idle)
+    totals[f"{prefix}bus_runs"] = sum(result["values"].get(f"{prefix}bus_moves", 0)
+                                      + result["values"].get(f"{prefix}bus_wait_moves", 0) > 0 for result in mine)
+    totals[f"{prefix}still_runs"] = sum(result["values"].get(f"{prefix}still_moves", 0) > 0 for result in idle)
     line = f"depth {depth} runs {len(mine)} passed {passed} " + " ".join(f"{key} {value}" for key, value in totals.items())
     lines.append(line)
     say(NAME, f"HOLD_FLITS {depth}: {passed} of {len(mine)} runs passed, {totals['cycles']} cycles, "
               f"{sum(totals[key] for key in ERRORS if key not in STILLNESS)} mismatches and invariant errors, "
               f"{totals['bus_moves']} write bus moves and {totals['bus_wait_moves']} on a waiting beat "
               f"({totals['bus_cut_moves']} more on cut beats 1), {totals['still_moves']} write path moves in NOP-only "
-              f"windows, {totals['resets']} resets, {totals['expiries']} expiries ({totals['expiries_top']} at 0xFFFE), "
-              f"{totals['limit_mid_count']} limits written mid-count; C0 moved its write bus "
-              f"{totals['c0_bus_moves'] + totals['c0_bus_wait_moves']} times in {totals['c0_bus_runs']} of {len(mine)} "
-              f"runs and in NOP-only windows {totals['c0_still_moves']} times in {totals['c0_still_runs']} of "
-              f"{len(idle)} idle runs")
+              f"windows, {totals['resets']} resets, {totals['expiries']} expiries ({totals['expiries_top']} at 0xFFFE"
+              + (f", {totals['expiries_full']} at 0xFFFF" if args.limit_ffff else "")
+              + f"), {totals['limit_mid_count']} limits written mid-count; {REFERENCE.upper()} moved its write bus "
+              f"{totals[f'{prefix}bus_moves'] + totals[f'{prefix}bus_wait_moves']} times in "
+              f"{totals[f'{prefix}bus_runs']} of {len(mine)} runs and in NOP-only windows "
+              f"{totals[f'{prefix}still_moves']} times in {totals[f'{prefix}still_runs']} of {len(idle)} idle runs")
 
 # Give the verdict, with the failures counted by kind
 failed = [result for result in results if result["kinds"]]
@@ -314,10 +387,16 @@ for result in failed:
         kinds[kind] = kinds.get(kind, 0) + 1
 figure = f"{len(results) - len(failed)} of {len(results)} runs passed at HOLD_FLITS {' '.join(map(str, args.depths))}"
 directed = [result for result in results if result["kind"] in ("bus_flit", "bus_reset")]
-if directed:
+if not INTERNALS:
+    total = {key: sum(result["values"].get(key, 0) for result in results)
+             for key in ["cycles", "port_mismatches", "macro_mismatches", "macro_writes"]}
+    figure += (f", {total['port_mismatches']} port mismatches in {total['cycles']} cycles, "
+               f"{total['macro_mismatches']} macro mismatches ({total['macro_writes']} writes)")
+elif directed:
     windows = sum(result["values"].get("window_episodes", 0) for result in directed)
     moved = sum(result["values"].get("moved_episodes", 0) for result in directed)
-    reference_moved = sum(result["values"].get("c0_moved_episodes", 0) for result in directed)
-    figure += (f", write bus moved in {moved} of {windows} directed windows (C0 reference in {reference_moved})")
+    reference_moved = sum(result["values"].get(f"{prefix}moved_episodes", 0) for result in directed)
+    figure += (f", write bus moved in {moved} of {windows} directed windows ({REFERENCE.upper()} reference in "
+               f"{reference_moved})")
 reason = f"- {len(failed)} of {len(results)} runs failed: " + ", ".join(f"{kind} in {count}" for kind, count in kinds.items())
 finish(NAME, args.out, not failed, figure, reason, lines)
