@@ -23,12 +23,24 @@ set input_register_pins [lsort -unique $input_register_pins]
 puts "Clock trees: [llength $input_register_pins] input registers lead by $input_register_lead ps"
 set_clock_latency [expr {-$input_register_lead}] $input_register_pins
 
+# Split the gates that go to the leaves by location
+source $::env(FLOW_DIR)/gate_split.tcl
+foreach pattern $leaf_gates {
+  split_clock_gates $pattern $leaf_gate_registers $leaf_gate_span
+  estimate_parasitics -placement
+}
+
 # Build both trees. The constraints still carry the early latency of the
 # macro clock pins, which the tree builds as skew.
 build_clock_trees $clock_max_slew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 unset_clock_latency $input_register_pins
 estimate_parasitics -placement
+
+# Hang the split gates on the leaves
+foreach pattern $leaf_gates {
+  gates_to_leaves ${pattern}* core_clk $leaf_gate_lead $leaf_gate_reach $leaf_gate_tap_gates $leaf_gate_cell $clock_delay_buffer $clock_delay_step
+}
 
 # Delay the axi_clk tree to the insertion of the core_clk tree with buffers
 # behind its port, because paths between the domains are timed as

@@ -3,9 +3,16 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_step $results/3_3_scan.odb
 
-# Buffer every port, then repair slew and load, with the scan_en tree
+# Buffer every port, with strong buffers where the settings name them, then
+# repair slew and load, with the scan_en tree
 time_shift_paths
 buffer_ports
+foreach port $strong_input_ports {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"] {
+    replace_cell [$pin instance] $strong_input_buffer
+    set_dont_touch [$pin instance]
+  }
+}
 estimate_parasitics -placement
 repair_limits
 

@@ -62,7 +62,7 @@ place: floorplan
 # Clock trees and timing repair at both corners
 cts: place
 	@$(STAGE) cts -l $(FLOW_LOGS)/4_1_cts.log \
-	  $(addprefix -i ,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_ALL) flow/cts.tcl flow/stage_report.tcl $(FLOW_COMMON)) \
+	  $(addprefix -i ,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_ALL) flow/cts.tcl flow/gate_split.tcl flow/stage_report.tcl $(FLOW_COMMON)) \
 	  -o $(FLOW_RESULTS)/4_1_cts.odb \
 	  -- $(FLOW_ENV) $(PNR) flow/cts.tcl
 	@$(STAGE) post_cts -l $(FLOW_LOGS)/4_2_post_cts.log \

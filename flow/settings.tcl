@@ -86,6 +86,24 @@ set eco_hold_margin 8
 # little more area. The repair's cell list bars them with the other weak
 # cells, so they are freed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Gates at the leaves
+# The gates named here are split by location into copies that each drive a
+# small cluster of their registers, and each copy is hung on a leaf net of
+# the tree with no tree of its own below it, so that it is clocked just
+# ahead of its registers. A0 and C0 name none.
+set leaf_gates {}
+set leaf_gate_registers 8
+set leaf_gate_span 12.0
+set leaf_gate_cell ICGx4_ASAP7_75t_R
+set leaf_gate_reach 30.0
+set leaf_gate_tap_gates 3
+set leaf_gate_lead 12
+
+# Strong input buffers
+# The ports named here get the given buffer, which repair keeps. A0 and C0
+# name none.
+set strong_input_ports {}
+set strong_input_buffer BUFx6f_ASAP7_75t_SL
 # Lead of the registers behind the ARB/MUX and PHY inputs over the mean
 # clock arrival. At 20 ps the routed port registers came within 5 ps of the
 # port skew limit of 47 ps, and 12 ps took about as many hold cells.
