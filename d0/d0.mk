@@ -79,3 +79,46 @@ d0-early: d0-place
 # sign-off
 signoff-d0: d0-final d0-handoff d0-check-bumps
 	signoff run signoff/$(D0_LEVEL).toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Setup endpoints under a bound at SS, by unit and cause, from the routed
+# D0 layout and the sign-off's parasitics
+D0_CAUSE_BOUND      ?= 100
+D0_CAUSE_PARASITICS ?= $(BUILD)/signoff/$(D0_LEVEL)/parasitics/SS.spef
+D0_CAUSES           := $(D0_DIR)/causes
+
+.PHONY: d0-endpoint-causes
+
+d0-endpoint-causes:
+	mkdir -p $(D0_CAUSES)
+	env FLOW_DIR=flow RESULTS=$(D0_CAUSES) REPORTS=$(D0_CAUSES) TIMING_DEF=$(D0_DIR)/final.def TIMING_CORNER=slow \
+	  TIMING_SPEF=$(D0_CAUSE_PARASITICS) SDC=$(D0_SDC) CAUSE_BOUND_PS=$(D0_CAUSE_BOUND) CAUSE_PATHS=$(D0_CAUSES)/paths.txt \
+	  openroad -no_splash -no_init -threads 4 -exit flow/endpoint_causes.tcl > $(D0_CAUSES)/paths.log 2>&1 \
+	  || { tail -n 5 $(D0_CAUSES)/paths.log; exit 1; }
+	python3 -B flow/endpoint_causes.py $(D0_CAUSES)/paths.txt > $(D0_CAUSES)/causes.txt
+	tail -n 20 $(D0_CAUSES)/causes.txt
+
+# Give the listing a report cut off inside a path, which it must refuse
+.PHONY: d0-endpoint-causes-selftest
+
+d0-endpoint-causes-selftest:
+	@if python3 -B flow/endpoint_causes.py tests/cases/endpoint_causes_cut.rpt > /dev/null; then \
+	  echo "d0-endpoint-causes-selftest: FAIL, the cut report was read"; exit 1; \
+	else echo "d0-endpoint-causes-selftest: PASS, the cut report was refused"; fi
+
+# Idle power of D0 with gaps in the NOP traffic, arb_last held still in
+# the gaps and then moving in every cycle of them, on the D0 layout with its
+# sign-off parasitics, as for C1
+D0_IDLE := $(D0_DIR)/idle_moving
+
+.PHONY: d0-idle-moving
+
+d0-idle-moving: d0-rtl
+	@status=0; \
+	$(foreach stimulus,still moving,\
+	  $(call script_idle_power,$(D0_DIR)/design.json signoff/$(TOP)_d0_modes.toml,$(D0_IDLE)/d0_$(stimulus).txt,$\
+	  --stage $(D0_DIR)/final.v $(D0_DIR)/final.def $(BUILD)/signoff/$(D0_LEVEL)/parasitics/SS.spef $\
+	  --idle-plusargs '$(C1_IDLE_$(shell echo $(stimulus) | tr a-z A-Z))') || status=1;) \
+	for stimulus in still moving; do \
+	  echo "d0 $$stimulus: $$(grep -h '^idle_cell_mw\|^idle_share_pct' $(D0_IDLE)/d0_$$stimulus.txt | tr '\n' ' ')"; \
+	done | tee $(D0_IDLE)/summary.txt; \
+	exit $$status
