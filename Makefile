@@ -7,7 +7,8 @@ THREADS  ?= 4
 export TMPDIR := /tmp
 
 .PHONY: all model bench synth floorplan place route signoff signoff-b0 signoff-b1 check-bumps check-a0-release \
-        check-a0-release-selftest check-c0-release check-c0-release-selftest signoff-c1 ci clean
+        check-a0-release-selftest check-c0-release check-c0-release-selftest signoff-c1 check-c1-release \
+        check-c1-release-selftest ci clean
 
 all: place
 
@@ -30,9 +31,12 @@ check-bumps: place
 
 # Build the hand-off views, run the whole sign-off, the project's own scripts,
 # which read its parasitics, then the B0 and B1 respins with their
-# sign-offs, then the C0 layout with its sign-off and scripts, and last the
+# sign-offs, then the C0 layout with its sign-off and scripts, then the
 # C1 respin on the C0 layout with its sign-off, scripts, timer runs on the
-# routed netlists, the directed write-bus case and the long lockstep set.
+# routed netlists, the directed write-bus case, the long lockstep set and
+# the idle runs with arb_last moving; then the D0 layout with its sign-off,
+# scripts, idle runs and long lockstep set against C1, and last the C1
+# comparison with release 1.3.
 # Each part runs even when an earlier one fails, so every miss shows.
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that
 # moves the main figures
@@ -53,6 +57,12 @@ signoff: final handoff check-bumps
 	$(MAKE) c1-timer-netlists || status=1; \
 	$(MAKE) c1-writebus || status=1; \
 	$(MAKE) c1-lockstep-long || status=1; \
+	$(MAKE) c1-idle-moving || status=1; \
+	$(MAKE) signoff-d0 || status=1; \
+	$(MAKE) d0-scripts || status=1; \
+	$(MAKE) d0-idle-moving || status=1; \
+	$(MAKE) d0-lockstep-long || status=1; \
+	$(MAKE) check-c1-release || status=1; \
 	exit $$status
 
 # Build the B0 respin on the A0 layout, prove it, write its hand-off views
@@ -101,5 +111,23 @@ check-c0-release-selftest: c0-final
 	  echo "check-c0-release-selftest: FAIL, an altered DEF passed"; exit 1; \
 	else echo "check-c0-release-selftest: PASS, the altered DEF was refused"; fi
 
+# Compare the rebuilt C1 netlist and DEF with those of release 1.3, whose
+# function D0 takes on
+C1_RELEASE_HASHES := signoff/c1_release.sha256
+C1_SAME_VIEWS      = python3 -B signoff/scripts/same_views.py --hashes $(C1_RELEASE_HASHES)
+
+check-c1-release: c1
+	$(C1_SAME_VIEWS) --folder $(BUILD)/c1
+
+# See the comparison fail on a C1 DEF with one coordinate moved
+check-c1-release-selftest: c1
+	rm -rf $(BUILD)/c1_release_selftest && mkdir -p $(BUILD)/c1_release_selftest
+	cp $(BUILD)/c1/final.v $(BUILD)/c1_release_selftest/
+	sed -e '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)0 /s//DIEAREA ( 0 0 ) ( \11 /' $(BUILD)/c1/final.def \
+	  > $(BUILD)/c1_release_selftest/final.def
+	@if $(C1_SAME_VIEWS) --folder $(BUILD)/c1_release_selftest; then \
+	  echo "check-c1-release-selftest: FAIL, an altered DEF passed"; exit 1; \
+	else echo "check-c1-release-selftest: PASS, the altered DEF was refused"; fi
+
 clean:
-	rm -rf $(BUILD)/$(TOP) $(BUILD)/b0 $(BUILD)/b1 $(BUILD)/c0 $(BUILD)/c1 $(BUILD)/model
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/b0 $(BUILD)/b1 $(BUILD)/c0 $(BUILD)/c1 $(BUILD)/d0 $(BUILD)/model
