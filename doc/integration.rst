@@ -7,7 +7,10 @@ RTL freeze and kept by the B0 and B1 respins. The C0 stepping is a new
 layout on a die of 291.060 x 184.410 um. Its pins are on the same sides in
 the same order, the ARB/MUX and PHY pins at the same heights, and the pins
 of the south edge closer together by the 2.97 um of width that C0 lost.
-The C1 respin keeps the C0 die, pins and cells and changes metal only. The block uses every
+The C1 respin keeps the C0 die, pins and cells and changes metal only.
+The D0 stepping, the 1.2 GHz speed grade of C1, is a new layout on a die
+of 291.222 x 184.410 um, with the pins on the same sides in the same order.
+The block uses every
 layer up to M9, M1 to M7 for signals and M8 and M9 for its grid, so no chip
 signal can be routed over it. The ports and registers are specified in
 ``doc/interface.rst``.
@@ -41,6 +44,11 @@ rising edges may differ by at most 20 ps at the block pins, because every
 path between the two clocks inside the block is single-cycle and is timed
 with that allowance. The block balances both trees to the same insertion
 delay, so match the chip's insertion to the two pins as well.
+
+D0 runs ``core_clk`` at 1.2 GHz (833 ps) and ``axi_clk`` at 600 MHz
+(1,666 ps), with the same rules. The port delays outside the block are the
+same in time as for the other steppings, so the chip side of each port
+path must meet them at the faster clock too.
 
 In scan shift, drive both clock pins from the tester at 100 MHz with
 aligned edges.
@@ -172,7 +180,11 @@ top. ``make c0-handoff`` writes the C0 views into ``build/c0/handoff/``
 with the same recipe, file names and cell name. Their outline is C0's, so
 the block's place at the top and the chip's connections to the south pins
 must follow it. ``make c1-handoff`` writes the C1 views into
-``build/c1/handoff/`` in the same way, on C0's outline and pins. Each view is written in a session of its own, and a
+``build/c1/handoff/`` in the same way, on C0's outline and pins.
+``make d0-handoff`` writes the D0 views into ``build/d0/handoff/`` with the
+same file names and cell name, on D0's outline. Its Liberty models and SDC
+are at 833 ps, so a top that takes D0 must be timed with D0's clocks. Each
+view is written in a session of its own, and a
 Liberty model and its SPEF file are written in a session that has only
 their corner loaded. With several corners in one session, the fast model
 would take the slow clock-to-output delays and hide hold misses at the top.

@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.06 GHz (943 ps)
+     - Core clock, 1.06 GHz (943 ps); 1.2 GHz (833 ps) in D0
    * - ``core_rst_n``
      - in
      - 1
@@ -529,6 +529,19 @@ for cycle.
   earlier steppings the same rule holds while the limit stays at 0xFFFE
   or less.
 
+D0 stepping
+-----------
+
+The D0 stepping is the faster speed grade of C1, a new layout for a core
+clock of 1.2 GHz (833 ps) and an AXI4-Lite clock of 600 MHz (1,666 ps).
+Every port, register and rule of this document is that of C1, cycle for
+cycle, and every latency in cycles is unchanged: a selective NAK still
+yields its first replayed beat 8 cycles after it is at the pins, and the
+PHY still sees up to eight beats after it raises ``phy_tx_almost_full``.
+Times that the document gives in cycles therefore shrink with the clock.
+The replay timer counts ``core_clk`` cycles, so a ``REPLAY_TIMEOUT``
+written for C1 gives a timeout 12% shorter in time on D0.
+
 Errata
 ------
 
@@ -540,7 +553,7 @@ Errata
      - Steppings
      - Description and workaround
    * - Replay timer held off by stale headers
-     - A0, B0. Corrected in B1 and C0.
+     - A0, B0. Corrected in B1, C0, C1 and D0.
      - The timer does not expire in a slot that holds any acknowledge or
        NAK, including an acknowledge of ``ack`` itself and a stale
        acknowledge or NAK. A link partner that repeats an old acknowledge
@@ -555,7 +568,7 @@ Errata
        ``ack`` in ``POINTERS`` does not move and ``TIMEOUTS`` stays still
        for longer than ``REPLAY_TIMEOUT``.
    * - Replay timer at the largest limit
-     - A0, B0, B1, C0. Corrected in C1.
+     - A0, B0, B1, C0. Corrected in C1 and D0.
      - With ``REPLAY_TIMEOUT`` at 0xFFFF the timer counts once past the
        limit and wraps to 0, so it is full for one cycle only. When that
        cycle is not the update stage of a slot, no expiry happens and the

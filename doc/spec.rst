@@ -595,6 +595,24 @@ data beat can wait in the input register, the bus moves to such a beat
 when the pins take it, ahead of its push. No beat waits at the built
 depth.
 
+D0 stepping
+-----------
+
+D0 is a full-layer stepping of the C1 RTL, laid out for a core clock of
+833 ps (Ammer-LLRB D0 stepping). Its RTL, ports, registers and cycle
+budget are C1's, so the replay latency stays 8 cycles and the PHY port
+still sends up to eight beats after ``phy_tx_almost_full``. No stage is
+added anywhere, because one more stage behind the slot decision would put
+a ninth beat after the flag and one on the header path would make the
+latency 9 cycles. What changes is the clock structure of the 32 ingress
+payload gates. Their enables come from the beat type at the ARB/MUX pins,
+and at 833 ps they cannot wait for a gate clocked above a tree of its own.
+Each gate is therefore copied by location, one copy for every cluster of
+up to eight of its registers, and each copy drives its registers directly
+from a leaf of the tree. NOP beats still leave the payload register
+unclocked. D0 has its own constraints, at 833 ps and 1,666 ps, and its own
+flow settings, read after A0's.
+
 Known weaknesses
 ----------------
 
