@@ -119,6 +119,75 @@ proc iterm_arrival {iterm clock} {
   return [pin_latency [get_pins [$iterm getName]] $clock]
 }
 
+# Pick the latest tap within reach that is not later than the aim and has
+# room, else the least loaded such tap within reach. A farther tap only
+# serves where none is within reach, because its wire makes the registers
+# late.
+proc pick_tap {taps taken x y reach room aim} {
+  for {set within $reach} {$within <= 1000} {set within [expr {$within + $reach}]} {
+    set best ""
+    set best_arrival -1e9
+    set full {}
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y arrival
+      if {abs($tap_x - $x) + abs($tap_y - $y) > $within || $arrival > $aim} {
+        continue
+      }
+      set load [expr {[dict exists $taken $net] ? [dict get $taken $net] : 0}]
+      if {$load >= $room} {
+        lappend full [list $net $load $arrival]
+      } elseif {$arrival > $best_arrival} {
+        set best $net
+        set best_arrival $arrival
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+    if {[llength $full]} {
+      return [lindex [lsort -integer -index 1 [lsort -real -decreasing -index 2 $full]] 0 0]
+    }
+  }
+  return ""
+}
+
+# Remove tree buffers that drive nothing any more, up the tree
+proc remove_idle_buffers {clock} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf_*_$clock [$inst getName]]} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load getIoType] eq "INPUT"} {
+              incr loads
+            }
+          }
+        }
+      }
+      if {$loads == 0} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          $iterm disconnect
+          if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return $removed
+}
+
 proc gates_to_leaves {pattern clock lead reach room master buffer step} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -184,8 +253,7 @@ proc gates_to_leaves {pattern clock lead reach room master buffer step} {
 
   # Hang each gate on the latest nearby tap that is not too late for its
   # registers. Each tap takes up to a given number of gates, so that the
-  # registers that it drives keep their slew, and a full tap nearby is
-  # still taken before one farther away.
+  # registers that it drives keep their slew.
   set moved 0
   set sinks {}
   set taken [dict create]
@@ -205,41 +273,16 @@ proc gates_to_leaves {pattern clock lead reach room master buffer step} {
     lassign [$clock_pin getAvgXY] ok x y
     set x [expr {double($x) / $dbu}]
     set y [expr {double($y) / $dbu}]
-    set best ""
-    set within $reach
-    while {$best eq ""} {
-      set fitting {}
-      foreach tap $taps {
-        lassign $tap net tap_x tap_y arrival
-        if {abs($tap_x - $x) + abs($tap_y - $y) <= $within && $arrival <= $aim + $step / 4} {
-          set load [expr {[dict exists $taken $net] ? [dict get $taken $net] : 0}]
-          lappend fitting [list $net $arrival [expr {$load >= $room}] $load]
-        }
-      }
-      if {[llength $fitting]} {
-        # Take the latest tap with room, else the least loaded one
-        set fitting [lsort -real -decreasing -index 1 $fitting]
-        set best ""
-        foreach candidate $fitting {
-          if {![lindex $candidate 2]} {
-            set best [lindex $candidate 0]
-            break
-          }
-        }
-        if {$best eq ""} {
-          set best [lindex [lsort -integer -index 3 $fitting] 0 0]
-        }
-      }
-      set within [expr {$within + $reach}]
-      if {$best eq "" && $within > 1000} {
-        error "no tree net is early enough for [$inst getName]"
-      }
+    set best [pick_tap $taps $taken $x $y $reach $room [expr {$aim + $step / 4}]]
+    if {$best eq ""} {
+      error "no tree net is early enough for [$inst getName]"
     }
     $clock_pin disconnect
     $clock_pin connect $best
     dict incr taken $best
     incr moved
   }
+  set idle [remove_idle_buffers $clock]
   detailed_placement
   estimate_parasitics -placement
 
@@ -274,5 +317,5 @@ proc gates_to_leaves {pattern clock lead reach room master buffer step} {
   }
   set_dont_touch [get_cells -quiet gate_clock_delay*]
   estimate_parasitics -placement
-  puts [format "Clock gates: %d gates matching %s hung on the leaves for registers at %.1f ps, %d buffers below them removed, %d delay buffers added, registers %.1f to %.1f ps from the aim" $moved $pattern $target $removed $delays [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+  puts [format "Clock gates: %d gates matching %s hung on the leaves for registers at %.1f ps, %d buffers below them removed, %d tree buffers left idle removed, %d delay buffers added, up to %d gates a tap, registers %.1f to %.1f ps from the aim" $moved $pattern $target $removed $idle $delays [tcl::mathfunc::max {*}[dict values $taken]] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
 }
