@@ -162,7 +162,7 @@ power-groups-selftest:
 	  $(POWER_GROUPS_SELFTEST)/renamed.vcd,$(POWER_GROUPS_SELFTEST)/no_period.txt,--expect-fail 'gives no period_ns')
 
 # List the five worst setup paths at SS and hold paths at FF of each mode
-# from the last sign-off of A0, B0, B1 and C0, for the run records
+# from the last sign-off of A0, B0, B1, C0, C1 and D0, for the run records
 WORST_PATHS_BUILD := $(BUILD)/worst_paths
 WORST_PATHS       := python3 -B $(SCRIPTS)/worst_paths.py --count 5 --stages 3
 
@@ -170,7 +170,7 @@ WORST_PATHS       := python3 -B $(SCRIPTS)/worst_paths.py --count 5 --stages 3
 worst-paths:
 	@mkdir -p $(WORST_PATHS_BUILD)
 	@failed=0; \
-	for level in $(TOP) $(TOP)_b0 $(TOP)_b1 $(TOP)_c0; do for mode in func shift; do \
+	for level in $(TOP) $(TOP)_b0 $(TOP)_b1 $(TOP)_c0 $(TOP)_c1 $(TOP)_d0; do for mode in func shift; do \
 	  for check in SS/setup FF/hold; do \
 	    out=$(WORST_PATHS_BUILD)/$${level}_$${mode}_$$(echo $$check | tr / _).txt; \
 	    $(WORST_PATHS) $(BUILD)/signoff/$$level/timing/$$mode/$$check.rpt > $$out || failed=$$((failed + 1)); \
