@@ -4,7 +4,9 @@ Ammer-LLRB design review
 The plan was reviewed before design work against the statement of work,
 and reviewed again after its first corrections. Each row gives the failing
 case, its severity, the fix now in ``doc/spec.rst`` or the reason for
-none, and the test or run that covers it.
+none, and the test or run that covers it. The D0 plan was reviewed in the
+same way (DR-21 to DR-24), and so was the clock structure of its payload
+gates once it stood (DR-25 to DR-28).
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -223,3 +225,58 @@ patch and the ECO were written.
    ps). No delay cell was needed.", "C1 ECO report and sign-off ``slack`` and ``clocks``;
    ``test=core_reset``: a core reset in each cycle of a data flit, then
    replayed rows compared, on the RTL and the routed netlist"
+   "DR-21", "The plan let the synthesized cell area grow by 54,500 /
+   53,674, about 1.5%, over C0. Utilization counts the 22,472 um2 of
+   macros, which do not grow, so the cells have about 446 um2 of room,
+   about 6.8%, and the plan would have called the outline full.", "medium",
+   "The room is about 446 um2, 6.5 to 7% less the die-to-core margin, and
+   synthesis is not pushed toward area.", "sign-off ``placement`` and
+   ``goals`` (die 53,704 um2) and the utilization script, run
+   ``d0_signoff_1``"
+   "DR-22", "At 833 ps the ``arb_valid`` gate-enable path is at -37.1 ps and
+   the ``phy_tx_almost_full`` path at -34.1 ps, so fixes sized to 37 ps
+   leave them under the 10 ps goal, register paths at +85 ps need 35 ps, and
+   the AXI budget falls by 220 ps.", "medium", "Each shortfall is stated
+   against the 10 ps goal, and the baseline lists the failing endpoints by
+   unit and cause. It found only the 32 gate enables short, by up to 76 ps,
+   the flag path at +71.2 ps and every register path at +42.2 ps or
+   more.", "runs ``d0_baseline`` and ``d0_signoff_1``"
+   "DR-23", "With the flag high at the pins in cycle t, beats reach the
+   pins up to t+7, eight beats if the beat of cycle t counts, and one added
+   stage makes nine.", "high", "Zero or one beat of margin, judged by the
+   locked testbench's PHY, and no stage between the slot decision and the
+   pins. D0 adds none.", "``test=flow_control`` at ``+period_ns=0.833``;
+   ``make d0-lockstep``"
+   "DR-24", "Sign-off reads the launch clock late and the capture clock
+   early, so two branches that share only the root cost about 39.5 ps, not
+   20.", "medium", "The plan gives 30 to 40 ps and asks for the figure with
+   common-path pessimism removal.", "run ``d0_baseline``: 17 to 32 ps on
+   register paths between branches, and fully given back on long shared
+   trunks"
+   "DR-25", "The payload registers take ``arb_data`` straight from the
+   pins. At their aim of the mean arrival, the 5% late derate of a capture
+   clock of about 380 ps and the 8 ps uncertainty exceed what an input
+   buffer and a short wire give, so input hold needs cells, and the plan
+   gave the opposite reason for ``leaf_gate_lead`` 0.", "medium", "The
+   lead stays 0 for the 12 ps that it gives the enables, and the reason is
+   corrected. Hold is repaired by the flow and met at sign-off; the hold
+   cells on the inputs number 1,560, against 1,525 in C1 (power groups).", "sign-off
+   ``slack`` hold at FF and power groups, run ``d0_signoff_1``"
+   "DR-26", "Where every suitable tree net within reach already carries
+   three copies, the least loaded one still takes the next, so the limit of
+   three is not kept, and a crowded leaf net can slow its own registers (a
+   146 ps slew in one trial).", "medium", "Not enforced: the D0 layout has
+   up to 12 copies on one net. Looking farther made the registers late by
+   the wire. The sign-off's clock slew limit at TT and port skew judge the
+   result.", "sign-off ``clocks`` (slew at TT, port skew), run
+   ``d0_signoff_1``"
+   "DR-27", "A tree buffer whose loads were all copies that moved away is
+   left driving nothing and toggles in every cycle.", "low", "Buffers left
+   without a load are removed, up the tree. None was left in the D0
+   layout.", "the clock tree stage's report"
+   "DR-28", "The copies are made at the clock tree stage, so the
+   equivalence of the placed netlist in CI never sees them, and the fault
+   that moves a copy's enable is injected in the routed DEF.", "low",
+   "Stated in the stepping document. The sign-off's equivalence of the
+   routed layout sees the copies, and the fault is judged there.",
+   "sign-off ``equiv`` and ``faults`` (``d0_gate_copy_enable``)"
