@@ -241,6 +241,33 @@ stock block. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 7,336
+   * - ``d0_baseline``, the C1 RTL at 833 ps on the C0 layout
+     - ``24cd2d0``
+     - routed, GDS, ``--only timing`` and ``--only power``
+     - -66.0
+     - -1,028
+     - +2.6
+     - 0
+     - -
+     - 7,475 (flow)
+   * - D0 trials t1 to tA, payload gates at the leaves
+     - ``28f29b1`` to ``babc667`` with trial settings
+     - routed, GDS; ``--only power`` on t3b, t4b and tA
+     - +3.2 to +35.8 (flow)
+     - 0
+     - +1.8 to +2.3 (flow)
+     - 0
+     - -
+     - 7,401 to 7,534 (flow)
+   * - ``d0_signoff_1``, D0
+     - ``3130059``
+     - D0 layout, GDS, sign-off
+     - +35.8
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 7,458
 
 Records
 -------
@@ -281,6 +308,15 @@ Records
   build, with its report lines in ``c1_signoff_2.txt``
 - ``llrb_c1_spares.txt``: the spare map of the C1 layout, which marks the
   seven cells that C1 uses (written by the C1 ECO from its database)
+- ``d0_baseline.rst``: the C1 RTL at 833 ps on the C0 layout, its
+  failing endpoints by unit and cause, the flag path and the OCV share
+- ``d0_signoff_1.rst``: the D0 sign-off that passed, with the table
+  against C1 and the baseline, the worst paths, power by group, the idle
+  runs and the first run's port skew miss, with its report lines in
+  ``d0_signoff_1.txt``; the trials are in ``doc/stepping_d0.rst``
+- ``llrb_d0.png``, ``llrb_d0_floorplan.png``, ``llrb_d0_spares.txt``: the
+  routed and floorplan pictures and the spare map of the D0 layout of
+  ``3130059`` (the map is the final layout stage's)
 - ``release_1_3.rst``: the clean-checkout release run of commit
   ``895444a`` for A0, B0, B1, C0 and C1, with the C1 timer, write-bus and
   long lockstep runs of the same make run, the C1 seed draws with what each

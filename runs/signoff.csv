@@ -96,3 +96,23 @@ llrb_c1,setup_slack_ns,0.028797
 llrb_c1,synth_cells,26864
 llrb_c1,timed_endpoints,57828
 llrb_c1,wire_length_um,859162
+llrb_d0,bench_flit_cycles,2
+llrb_d0,bench_idle_end_ns,1407.79
+llrb_d0,bench_idle_start_ns,234.354
+llrb_d0,bench_replay_latency,8
+llrb_d0,bench_workload_end_ns,2020.78
+llrb_d0,bench_workload_start_ns,352.782
+llrb_d0,cell_area_um2,7457.63
+llrb_d0,cell_power_mw,44.8346
+llrb_d0,core_area_um2,51668.2
+llrb_d0,die_area_um2,53704.2
+llrb_d0,excepted_endpoints,68
+llrb_d0,exceptions,10
+llrb_d0,hold_slack_ns,0.001869
+llrb_d0,max_delays_ns,2.499
+llrb_d0,period_ns,0.833
+llrb_d0,power_mw,149.218
+llrb_d0,setup_slack_ns,0.035818
+llrb_d0,synth_cells,27324
+llrb_d0,timed_endpoints,58104
+llrb_d0,wire_length_um,884911
