@@ -129,4 +129,24 @@ it. During the trials, two flow runs were started on the same build
 folder while a stopped run's sub-make went on, so their results are not
 listed in the stepping document's trials.
 
-The seed draws 11 and 23 of ``drc`` and ``mutants`` have not run on D0.
+Seed draws
+----------
+
+The draws of seeds 11 and 23 ran on the same build (``signoff run
+signoff/llrb_d0.toml --only drc,mutants --seed N -j 4``, each with its own
+``--out``). Both passed ``drc`` with no marker class beyond a stock
+block's, and ``mutants`` with the bars of the limits:
+
+=======  ===================  ==============  ==============================
+Draw     DRC markers (stock)  Main draw       Control
+=======  ===================  ==============  ==============================
+default  68,437               27 of 30        17 of 20
+11       68,169               28 of 30        17 of 20
+23       67,367               27 of 30        18 of 20
+=======  ===================  ==============  ==============================
+
+The counts equal those of C1's draws in release 1.3, since the RTL is the
+same. The survivors are of the classes listed for C1 there: the CSR read
+address, the replay timer's count condition, clock gates opened more
+often, the payload select loaded in every cycle, the stall flag and the
+top gate of a waiting beat, and a slice's macro address bit.
