@@ -175,4 +175,16 @@ d0-equivalence: d0-place $(SYNTH_LIB_DIR)/unpacked.txt
 	BUILD=$(BUILD) THREADS=$(THREADS) EQ_WORK=$(D0_DIR)/eqcheck EQ_STAGES=$(D0_DIR)/synth/stages SOURCES="$(D0_SOURCES)" \
 	  tools/eqcheck.sh $(D0_NETLIST)
 
-.PHONY: d0-synth d0-equivalence
+# The C1 routed netlist against the D0 RTL must be found different, not
+# merely fail, because the D0 patch changes the pass end and the reported
+# counts
+d0-equivalence-c1: d0-rtl $(SYNTH_LIB_DIR)/unpacked.txt
+	@status=0; \
+	BUILD=$(BUILD) THREADS=$(THREADS) EQ_WORK=$(D0_DIR)/eqcheck_c1 EQ_STAGES= SOURCES="$(D0_SOURCES)" \
+	  tools/eqcheck.sh $(C1_DIR)/final.v > $(D0_DIR)/eqcheck_c1.log 2>&1 || status=$$?; \
+	tail -n 3 $(D0_DIR)/eqcheck_c1.log; \
+	echo "d0-equivalence-c1: the C1 routed netlist against the D0 RTL ends with exit $$status" \
+	  | tee $(D0_DIR)/eqcheck_c1_verdict.txt; \
+	test $$status -ne 0 && grep -q 'Verdict: NOT-EQUIVALENT' $(D0_DIR)/eqcheck_c1.log
+
+.PHONY: d0-synth d0-equivalence d0-equivalence-c1
