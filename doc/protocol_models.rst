@@ -1,14 +1,14 @@
 Ammer-LLRB protocol models
 ==========================
 
-The retry rules of the block are checked in two Murphi models before the
-scheduler RTL is written. The message model follows the headers and flits
-between the block and the host one message at a time. The pipeline model
-follows the scheduler cycle by cycle, with its two-cycle slot, its tables
-and the bank use of every cycle. Both run at the smallest size at which
-requests collide, and both keep the serial-number rule of the block: ``a``
-comes before ``b`` when ``(b - a) mod N`` is between 1 and ``N/2 - 1``,
-with a window of at most a quarter of the sequence space.
+The retry rules of the block are checked in two Murphi models, and the
+scheduler RTL follows their decisions. The message model follows the
+headers and flits between the block and the host one message at a time. The
+pipeline model follows the scheduler cycle by cycle, with its two-cycle
+slot, its tables and the bank use of every cycle. Both run at the smallest
+size at which requests collide, and both keep the serial-number rule of the
+block: ``a`` comes before ``b`` when ``(b - a) mod N`` is between 1 and
+``N/2 - 1``, with a window of at most a quarter of the sequence space.
 
 Running the models
 ------------------
@@ -37,24 +37,38 @@ Message model
 
 ``model/llrb_messages.m`` holds the ARB/MUX, the block and the host. The
 ARB/MUX offers a data flit whenever the window has room. The block keeps
-``ack``, the first unsent number, ``next``, the buffer slots, the sorted
+``ack``, ``launch`` (the next new flit to be chosen), ``send`` (the first
+new flit not yet at the link), ``next``, the buffer slots, the sorted
 selective queue, the go-back-N pass (pointer and end) and the
-``LAST_SELECTIVE`` record with its valid bit. The replay timer is a free
-expiry, allowed while a sent flit is unacknowledged and no pass is in
-progress. The start state chooses A0 or B0, so one run covers both
-revisions.
+``LAST_SELECTIVE`` record with its valid bit. Every flit that the block
+chooses, new or replayed, waits in the port until the link has room. The
+port stands for the stages between the slot decision and the PHY pins,
+and a new flit is sent when it leaves the port. The replay timer is a
+free expiry, allowed while a sent flit is unacknowledged and no pass is in
+progress.
 
-The link from the block to the host is a FIFO that can lose or corrupt
-any flit. The host delivers in order, holds flits that arrive after a
-gap, and discards copies. It sends only what a real receiver would send:
-an acknowledge of the last delivered flit at any time, a NAK of the last
-delivered flit after a corrupted flit or while it holds a flit beyond a
-gap, and a selective NAK for a missing flit when it holds a later one.
-Its headers reach the block in order through a channel of bounded size.
+The link from the port to the host is a FIFO that can lose or corrupt any
+flit. The host sends only what a real receiver would send, and its
+headers reach the block in order through a channel of bounded size. The
+start state chooses one of two hosts:
+
+- The holding host delivers in order, holds flits that arrive after a
+  gap, and discards copies. It sends an acknowledge of the last delivered
+  flit at any time, a NAK of the last delivered flit after a corrupted
+  flit or while it holds a flit beyond a gap, and a selective NAK for a
+  missing flit when it holds a later one. It runs with A0 and with B0.
+- The go-back-N host delivers in order and discards every other flit, as
+  a CXL receiver discards every flit after a gap until the replay
+  arrives. It sends an acknowledge of the last delivered flit at any
+  time and a NAK of the last delivered flit after a corrupted or
+  discarded flit. It sends no selective NAK, so the revision makes no
+  difference to it and it runs with B0 alone.
 
 A flit carries its sequence number and the lap of the sequence space in
 which it was numbered, so that the host can tell a flit from the one that
-had its number a wrap earlier.
+had its number a wrap earlier. For the go-back-N host, the first and the
+last flit of each go-back-N pass are also marked, so that the model can
+check what follows a pass.
 
 =======================  =====  ===========================================
 Parameter                Value  Block at full size
@@ -62,7 +76,9 @@ Parameter                Value  Block at full size
 sequence numbers         12     1024
 window (held flits)      3      256
 selective queue          2      16
-link to the host         2      PHY FIFO and link
+port                     1      stages from slot decision to PHY pins, up
+                                to three new flits
+link to the host         1      PHY FIFO and link
 header channel           2      headers in flight
 =======================  =====  ===========================================
 
@@ -75,9 +91,17 @@ message that the verifier prints.
   one", "every held flit is stored").
 - Data: every flit that the host receives, copies included, carries its
   own content ("the host receives another flit's content").
-- Order: the host delivers every flit in order, once. The queue sends its
-  valid requests in ascending serial order ("selective replays leave out
-  of order"), and a pass ends at the first unsent flit.
+- Order: the host delivers every flit in order, once. New flits reach the
+  link in the order of their numbers ("new flits leave out of order"). The
+  queue sends its valid requests in ascending serial order ("selective
+  replays leave out of order"). A pass ends at the first flit not chosen
+  when it started ("a pass ends at the first flit not chosen when it
+  started"), and no replay is read from a free slot ("a flit is sent from
+  a free slot").
+- Go-back-N: when every flit of a pass has reached the go-back-N host
+  intact, the next flit that arrives is the one the host expects or a
+  copy ("the go-back-N host finds a flit missing after a whole pass"). A
+  pass must therefore hold every new flit that leaves ahead of it.
 - Unexpected messages: an acknowledge or NAK that names neither ``ack``
   nor a held and sent flit, a selective NAK that names no held and sent
   flit, and a flit outside the host window are errors.
@@ -94,7 +118,12 @@ message that the verifier prints.
 The model leaves out NOP flits, beats, bank conflicts, the holding queue,
 the registers and counters, resets, and the count of replays without
 progress. It does not lose headers, because a lost acknowledge or NAK is
-the same as one that the host did not send.
+the same as one that the host did not send. The port holds one flit, so
+at most one new flit is on its way when a pass starts. The go-back-N host
+takes the flit that it expects whenever it arrives, where a CXL receiver
+waits for the replay. A NAK of the last sent flit that starts no pass
+while a new flit is on its way therefore costs this host nothing, and
+only the pipeline model checks that case.
 
 Pipeline model
 --------------
@@ -102,12 +131,14 @@ Pipeline model
 ``model/llrb_pipeline.m`` follows the scheduler one ``core_clk`` cycle at a
 time. Every rule is one cycle, with its inputs chosen freely: a beat from
 the ARB/MUX when ``arb_ready`` is high, ``phy_tx_almost_full``, a receive
-header at most every second cycle, and whether the host receives the flit
-that leaves the port intact or corrupted. The host is the one of the
-message model and sees a flit when its beat 1 leaves the port.
+header in the update cycle of a slot, and whether the host receives the
+flit that leaves the port intact or corrupted. The host is the holding
+host of the message model and sees a flit when its beat 1 leaves the
+port.
 
 The slot has two cycles and the model follows the timing of the
-specification, section Slot and pipeline, with these steps:
+specification, section Slot and pipeline. A flit chosen in the update
+cycle ``d`` has its beat 1 at the pins in cycle ``d+6``, as in the block.
 
 =============  ============================================================
 Cycle          Step
@@ -122,8 +153,19 @@ update         an acknowledge or NAK takes effect, the timer may expire,
                the queue head, else the oldest waiting new flit
 next slot      a replay reads word 0 and word 1 from its bank, one in each
                cycle
-slot after     the flit is on the port, and it is sent when beat 1 leaves
+slot after     the flit passes the output stages
+third slot     beat 1 leaves the port in the update cycle (``d+6``), and a
+               new flit is then sent
 =============  ============================================================
+
+A header that arrives in the compare cycle of a slot carries the same
+number as one in the update cycle and meets the same compare stage, so
+the model takes headers in update cycles only and loses no case. The host
+does not repeat an acknowledge of ``ack``, which changes nothing. A new
+flit counts as sent in the cycle in which its beat 1 leaves, ahead of the
+update stage of that cycle, where the block counts it from the next
+cycle. Up to two new flits are therefore on their way when a pass starts,
+against three in the block.
 
 The holding queue holds every flit from the ingress until it is both
 written and started. Each cycle it writes one word of its oldest unwritten
@@ -137,14 +179,14 @@ Parameter                Value  Block at full size
 sequence numbers         12     1024
 window (held flits)      3      256
 selective queue          2      16
-``HOLD_FLITS``           2      2 (1 to 3)
+``HOLD_FLITS``           2      3 (1 to 3)
 ``REPLAY_TIMEOUT``       2      0x1000 at reset
-cycles from decision     4      6 (beat 1 at the pins in cycle ``d+6``)
-to beat 1
+decision to beat 1       6      6 (beat 1 at the pins in cycle ``d+6``)
 revision                 B0     A0 and B0
 =======================  =====  ===========================================
 
-It checks the properties of the message model and these:
+It checks the properties of the message model that concern the block and
+the holding host, and these:
 
 - Every new flit is written to its bank no later than its beat 1 leaves
   ("a flit is sent before it is written"), and every replay read finds
@@ -152,6 +194,10 @@ It checks the properties of the message model and these:
   flit").
 - No two accesses meet on one bank in one cycle ("two accesses meet on
   one bank"). New flits leave in the order in which they were taken.
+- Every new flit that is on its way to the port when a NAK or a timer
+  expiry is taken is in the pass that it starts ("a new flit leaves ahead
+  of a pass and outside it"). A NAK or expiry that starts no pass must
+  find no new flit on its way.
 - The holding queue never takes a flit beyond ``HOLD_FLITS`` ("the
   holding queue overflows"), and the buffer never takes one beyond the
   window.
@@ -166,48 +212,51 @@ Covers force the model to reach each of the known cases: a selective NAK
 for a flit inside a pass, an acknowledge while requests are queued, a
 request sorted ahead of an earlier one, a request for a number in its
 second lap, a NAK that frees nothing one cycle before the timer expires,
-a stale head, and a write that loses its bank to a read.
+an acknowledge of the last flit of a pass before the pass reads it, a
+stale head, and a write that loses its bank to a read.
 
 The model runs B0 only. A0 differs in queueing a repeat of the last
 request, which the message model checks for both revisions. The model also
 leaves out NOP flits, lost flits (a physical link delivers every flit,
-possibly corrupted), the three stages between read capture and the pins,
-the 8-beat bound after ``phy_tx_almost_full``, the registers and counters,
-and resets. Beat 0 of a flit is not written before its beat 1 is taken.
-With the shorter path, flits are sent two cycles earlier after their
-decision than in the block, so a header window that depends on the exact
-length of that path is not covered.
+possibly corrupted), the go-back-N host, the 8-beat bound after
+``phy_tx_almost_full``, the registers and counters, and resets. Beat 0
+of a flit is not written before its beat 1 is taken.
 
 Results
 -------
 
-Both models pass at the sizes above on four threads. Run times vary by a
-few seconds from run to run.
+Both models pass at the sizes above on four threads. Run times vary from
+run to run with the load on the machine.
 
 ===============  ===========  ============  ========
 Model            States       Rules fired   Time
 ===============  ===========  ============  ========
-llrb_messages    4,996,920    25,144,848    78 s
-llrb_pipeline    2,721,888    15,790,656    99 s
+llrb_messages    8,253,144    37,781,208    97 s
+llrb_pipeline    1,982,400    14,367,312    78 s
 ===============  ===========  ============  ========
 
 Every mutant fails with its named property. The whole of ``make model``,
 mutants included, takes about eight minutes, most of it in the two
-``RECORD_CLEARED_ON_FREE`` mutants, whose counterexamples need a full wrap
-of the sequence space.
+``RECORD_CLEARED_ON_FREE`` mutants (109 s and 130 s), whose
+counterexamples need a full wrap of the sequence space. Every other
+mutant fails in under a second.
 
 The sizes were cut to reach these times. The message model at 8 numbers
-and a window of 2 has only 240,016 states, but a window of 2 cannot hold
-an acknowledged request and a waiting one at once. The pipeline model at
-12 numbers took 242 s with both revisions and lost flits, so it runs B0
-alone and corrupts flits instead of losing them. A message model at 16
-numbers, a window of 4 and a queue of 3 did not finish in ten minutes.
+and a window of 2 is far smaller, but a window of 2 cannot hold an
+acknowledged request and a waiting one at once. With a link of two flits
+behind the port the message model has 21,128,352 states and runs for
+325 s, so the link holds one flit. The port and the link then hold two
+flits between the block and the host, of which only the one on the link
+has been sent. A message model at 16 numbers, a window of 4 and a queue
+of 3 did not finish in ten minutes. The pipeline model runs B0 alone and
+corrupts flits instead of losing them, which keeps it well inside the
+limit.
 
 Findings and decisions
 ----------------------
 
-Each finding names the rule in ``doc/interface.rst``, the case, and what
-the models assume. The scheduler RTL must follow the decisions.
+Each finding names the rule of the interface document, the case, and
+what the models assume. The scheduler RTL must follow the decisions.
 
 1. **A pass skips flits that an acknowledge frees.** The rule that an
    acknowledge "does not cut the replay short" can be read as a pass that
@@ -217,14 +266,17 @@ the models assume. The scheduler RTL must follow the decisions.
    passes the pass pointer, the pointer moves to ``ack+1``. A flit whose
    read was chosen before the acknowledge took effect is sent whole.
 
-2. **An acknowledge can pass the end of a pass.** A pass ends at the first
-   unsent flit. New flits started before the pass are still on their way
-   to the port, leave after it starts, and can be acknowledged before the
-   pass finishes. With only finding 1 the pointer then moves to ``ack+1``
-   beyond the end and reads a flit that was never sent
-   (``protocol_ack_past_pass_end``). Decision: in each update stage the
-   pass ends at once if ``ack`` is at or after ``end - 1`` in serial
-   order, before any pointer move.
+2. **An acknowledge can reach the last flit of a pass before the pass
+   reads it.** A pass ends at the first flit not chosen when it started
+   (finding 13), so it holds the new flits that were on their way to the
+   port. These leave ahead of the pass, and the host can acknowledge the
+   last of them while the pass waits. Every acknowledged flit has been
+   sent and every sent flit lies before the end, so ``ack`` never passes
+   the end of a pass. With only finding 1, however, the pointer moves to
+   ``ack+1``, which is the end, and the slot reads a flit that was never
+   chosen (``protocol_ack_past_pass_end``). Decision: in each update stage
+   the pass ends at once if ``ack`` is at or after ``end - 1`` in serial
+   order, before any pointer move. Both models take this rule.
 
 3. **``arb_ready`` must fall whenever the holding queue is full.** The
    port rules lower ``arb_ready`` for a full holding queue only while a
@@ -279,14 +331,17 @@ the models assume. The scheduler RTL must follow the decisions.
    testbench that sends stale headers on purpose.
 
 9. **A NAK during a pass starts the pass again.** The models take a NAK
-   ``S`` during a pass as a new pass from ``S+1`` to the first unsent
-   flit, after the flit already chosen, with the queue flushed
+   ``S`` during a pass as a new pass from ``S+1`` to the first flit not
+   chosen, after the flit already chosen, with the queue flushed
    (``protocol_selective_in_pass``).
 
-10. **A NAK with nothing to replay starts no pass.** A NAK that names the
-    last sent flit frees the flits up to it and flushes the queue, but has
-    no flit to replay. The models start no pass for it, and it is not
-    counted as a replay without progress.
+10. **A NAK with nothing to replay starts no pass.** A NAK whose next
+    flit is ``launch`` names the last chosen flit, which has been sent, so
+    no new flit is on its way. It frees the flits up to it and flushes the
+    queue, but has no flit to replay. The models start no pass for it, and
+    it is not counted as a replay without progress. A NAK of the last sent
+    flit while new flits are on their way starts a pass over them
+    (finding 13).
 
 11. **A stale head uses its slot.** The slot loop reads only the head, so
     a head found stale is dropped and no flit starts in that slot. This
@@ -296,6 +351,25 @@ the models assume. The scheduler RTL must follow the decisions.
     clears the count of replays without progress and then adds one for
     its pass. The models do not include the count, so this is a decision
     only.
+
+13. **A pass covers the new flits on their way to the port.** Up to three
+    new flits chosen in the update stages before a pass are still between
+    the slot decision and the PHY pins when the pass starts, and they
+    leave ahead of it. A pass that ends at the first unsent flit, with
+    the same test for a NAK with nothing to replay, leaves them out. A
+    CXL go-back-N receiver has discarded them after its gap, finds a new
+    gap after the pass and NAKs again, so at full load the link does not
+    settle. In the pipeline model a timer expiry with flit 0 sent and
+    flit 1 on its way starts a pass over flit 0 alone. In the message
+    model the same expiry meets a go-back-N host that has lost flits 0
+    and 1. The pass brings flit 0, and the host then finds flit 2 beyond
+    the missing flit 1 (``protocol_pass_misses_flits_in_flight``).
+    Decision: a pass ends at ``launch``, the first flit not chosen when
+    it starts, and a NAK leaves nothing to replay only when its next flit
+    is ``launch``. A new flit is written to its bank in the two cycles
+    after it is chosen, so a pass reads it after the write. The steppings
+    before D0 end a pass at the first unsent flit (interface document,
+    section Errata).
 
 The models also confirm the rules that were already settled: a selective
 NAK during a pass is replayed after it, an acknowledge while requests
@@ -320,8 +394,8 @@ testbench will take with ``+test=``.
    * - pass reads a flit freed ahead of it
      - ``SKIP_FREED_IN_PASS`` mutant of both models
      - ``protocol_ack_during_pass``
-   * - acknowledge passes the end of a pass
-     - ``END_PASS_AT_ACK`` mutant of the pipeline model
+   * - acknowledge of the last flit of a pass
+     - ``END_PASS_AT_ACK`` mutant and a cover of both models
      - ``protocol_ack_past_pass_end``
    * - holding queue full with no replay pending
      - ``READY_ON_ANY_FULL`` mutant of the pipeline model
@@ -347,3 +421,6 @@ testbench will take with ``+test=``.
    * - selective NAK inside a pass
      - covers of both models
      - ``protocol_selective_in_pass``
+   * - pass leaves out new flits on their way
+     - ``PASS_END_AT_SENT`` mutant of both models
+     - ``protocol_pass_misses_flits_in_flight``

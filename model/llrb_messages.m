@@ -4,7 +4,8 @@ const
   SEQ_COUNT: 12;
   WINDOW: 3;
   QUEUE_SIZE: 2;
-  LINK_SIZE: 2;
+  PORT_SIZE: 1;
+  LINK_SIZE: 1;
   HEADER_SIZE: 2;
 
   -- Rule choices, set to the decided behaviour. Each one set the other way
@@ -12,6 +13,8 @@ const
   SORT_BY_ACK_DISTANCE: false;
   SKIP_FREED_IN_PASS: true;
   RECORD_CLEARED_ON_FREE: true;
+  END_PASS_AT_ACK: true;
+  PASS_END_AT_SENT: false;
 
 type
   seq_t: 0..SEQ_COUNT-1;
@@ -20,13 +23,18 @@ type
   count_t: 0..SEQ_COUNT*2-1;
   slot_t: 0..WINDOW-1;
   queue_index_t: 0..QUEUE_SIZE-1;
+  port_index_t: 0..PORT_SIZE-1;
   link_index_t: 0..LINK_SIZE-1;
   header_index_t: 0..HEADER_SIZE-1;
   header_kind_t: enum { ACK, NAK, SELECTIVE };
 
+  -- The pass marks are set for the go-back-N host only, which checks
+  -- what follows a pass.
   flit_t: record
     seq: seq_t;
     lap: lap_t;
+    opens_pass: boolean;
+    closes_pass: boolean;
   end;
 
   header_t: record
@@ -38,6 +46,7 @@ var
   -- block pointers
   ack: seq_t;
   send: seq_t;
+  launch: seq_t;
   next: seq_t;
   next_lap: lap_t;
 
@@ -53,6 +62,7 @@ var
   replaying: boolean;
   replay_pointer: seq_t;
   replay_end: seq_t;
+  pass_opened: boolean;
 
   -- most recently queued request
   revision_b0: boolean;
@@ -60,16 +70,22 @@ var
   record_lap: lap_t;
   record_valid: boolean;
 
-  -- channels
+  -- channels, the port holding flits chosen and not yet at the link
+  port: array[port_index_t] of flit_t;
+  port_replay: array[port_index_t] of boolean;
+  port_count: 0..PORT_SIZE;
   link: array[link_index_t] of flit_t;
   link_count: 0..LINK_SIZE;
   headers: array[header_index_t] of header_t;
   header_count: 0..HEADER_SIZE;
 
   -- host
+  go_back_n: boolean;
   deliver: count_t;
   holding: array[seq_t] of boolean;
   error_seen: boolean;
+  pass_clean: boolean;
+  pass_complete: boolean;
 
 -- Serial-number arithmetic
 
@@ -156,16 +172,32 @@ end;
 
 -- Channel operations
 
-procedure put_flit(s: seq_t);
+procedure put_flit(s: seq_t; replay: boolean; opens: boolean; closes: boolean);
 begin
   assert stored[slot(s)] "a flit is sent from a free slot";
-  link[link_count].seq := s;
-  link[link_count].lap := buffer[slot(s)].lap;
+  port[port_count].seq := s;
+  port[port_count].lap := buffer[slot(s)].lap;
   if buffer[slot(s)].seq != s then
     -- Stand in for the wrong content so that the host sees it.
-    link[link_count].lap := 1 - buffer[slot(s)].lap;
+    port[port_count].lap := 1 - buffer[slot(s)].lap;
   end;
-  link_count := link_count + 1;
+  port[port_count].opens_pass := opens;
+  port[port_count].closes_pass := closes;
+  port_replay[port_count] := replay;
+  port_count := port_count + 1;
+end;
+
+procedure pop_port();
+begin
+  for i: port_index_t do
+    if i < port_count - 1 then
+      port[i] := port[i + 1];
+      port_replay[i] := port_replay[i + 1];
+    end;
+  end;
+  port_count := port_count - 1;
+  undefine port[port_count];
+  undefine port_replay[port_count];
 end;
 
 procedure pop_flit();
@@ -226,17 +258,31 @@ begin
   queue_count := 0;
 end;
 
+procedure end_pass();
+begin
+  replaying := false;
+  undefine replay_pointer;
+  undefine replay_end;
+  pass_opened := false;
+end;
+
 procedure start_pass(from: seq_t);
+var
+  last: seq_t;
 begin
   flush_queue();
-  if from = send then
-    replaying := false;
-    undefine replay_pointer;
-    undefine replay_end;
+  if PASS_END_AT_SENT then
+    last := send;
+  else
+    last := launch;
+  end;
+  if from = last then
+    end_pass();
   else
     replaying := true;
     replay_pointer := from;
-    replay_end := send;
+    replay_end := last;
+    pass_opened := false;
   end;
 end;
 
@@ -357,39 +403,58 @@ end;
 
 -- Start states
 
-ruleset revision: boolean do
-  startstate "reset"
-  begin
-    ack := SEQ_COUNT - 1;
-    send := 0;
-    next := 0;
-    next_lap := 0;
-    for i: slot_t do
-      stored[i] := false;
-      undefine buffer[i];
-    end;
-    flush_queue();
-    replaying := false;
-    undefine replay_pointer;
-    undefine replay_end;
-    revision_b0 := revision;
-    record_valid := false;
-    undefine record_seq;
-    undefine record_lap;
-    for i: link_index_t do
-      undefine link[i];
-    end;
-    link_count := 0;
-    for i: header_index_t do
-      undefine headers[i];
-    end;
-    header_count := 0;
-    deliver := 0;
-    for i: seq_t do
-      holding[i] := false;
-    end;
-    error_seen := false;
+procedure reset(b0: boolean; go_back: boolean);
+begin
+  ack := SEQ_COUNT - 1;
+  send := 0;
+  launch := 0;
+  next := 0;
+  next_lap := 0;
+  for i: slot_t do
+    stored[i] := false;
+    undefine buffer[i];
   end;
+  flush_queue();
+  end_pass();
+  revision_b0 := b0;
+  record_valid := false;
+  undefine record_seq;
+  undefine record_lap;
+  for i: port_index_t do
+    undefine port[i];
+    undefine port_replay[i];
+  end;
+  port_count := 0;
+  for i: link_index_t do
+    undefine link[i];
+  end;
+  link_count := 0;
+  for i: header_index_t do
+    undefine headers[i];
+  end;
+  header_count := 0;
+  go_back_n := go_back;
+  deliver := 0;
+  for i: seq_t do
+    holding[i] := false;
+  end;
+  error_seen := false;
+  pass_clean := false;
+  pass_complete := false;
+end;
+
+ruleset revision: boolean do
+  startstate "reset with a holding host"
+  begin
+    reset(revision, false);
+  end;
+end;
+
+-- The go-back-N host sends no selective NAK, so the revision makes no
+-- difference to it.
+startstate "reset with a go-back-N host"
+begin
+  reset(true, true);
 end;
 
 -- ARB/MUX offers a data flit
@@ -411,38 +476,41 @@ end;
 -- Send a new flit
 
 rule "send new flit"
-  send != next & !replay_pending() & link_count < LINK_SIZE
+  launch != next & !replay_pending() & port_count < PORT_SIZE
 ==>
 begin
-  put_flit(send);
-  send := increment(send);
+  put_flit(launch, false, false, false);
+  launch := increment(launch);
 end;
 
 -- Send the next flit of a go-back-N pass
 
 rule "send go-back-N replay"
-  replaying & link_count < LINK_SIZE
+  replaying & port_count < PORT_SIZE
 ==>
 begin
-  if SKIP_FREED_IN_PASS & !held_and_sent(replay_pointer) then
-    replay_pointer := increment(ack);
-  end;
-  if replay_pointer != replay_end then
+  if END_PASS_AT_ACK & !before(increment(ack), replay_end) then
+    cover "acknowledge reaches the last flit of a go-back-N pass" true;
+    end_pass();
+  else
+    if SKIP_FREED_IN_PASS & !held(replay_pointer) then
+      replay_pointer := increment(ack);
+    end;
     cover "go-back-N replay after a wrap" next_lap = 1;
-    put_flit(replay_pointer);
+    put_flit(replay_pointer, true, go_back_n & !pass_opened,
+             go_back_n & increment(replay_pointer) = replay_end);
+    pass_opened := go_back_n;
     replay_pointer := increment(replay_pointer);
-  end;
-  if replay_pointer = replay_end then
-    replaying := false;
-    undefine replay_pointer;
-    undefine replay_end;
+    if replay_pointer = replay_end then
+      end_pass();
+    end;
   end;
 end;
 
 -- Send or drop the head of the selective queue
 
 rule "send selective replay"
-  !replaying & queue_count > 0 & link_count < LINK_SIZE
+  !replaying & queue_count > 0 & port_count < PORT_SIZE
 ==>
 var
   head: seq_t;
@@ -464,7 +532,7 @@ begin
         end;
       end;
     end;
-    put_flit(head);
+    put_flit(head, true, false, false);
   else
     cover "stale request dropped at the head" true;
   end;
@@ -499,6 +567,21 @@ begin
   end;
 end;
 
+-- Chosen flit reaches the link
+
+rule "flit leaves the port"
+  port_count > 0 & link_count < LINK_SIZE
+==>
+begin
+  link[link_count] := port[0];
+  link_count := link_count + 1;
+  if !port_replay[0] then
+    assert port[0].seq = send "new flits leave out of order";
+    send := increment(send);
+  end;
+  pop_port();
+end;
+
 -- Link loses or corrupts a flit
 
 rule "link drops flit"
@@ -506,6 +589,8 @@ rule "link drops flit"
 ==>
 begin
   pop_flit();
+  pass_clean := false;
+  pass_complete := false;
 end;
 
 rule "link corrupts flit"
@@ -514,6 +599,8 @@ rule "link corrupts flit"
 begin
   pop_flit();
   error_seen := true;
+  pass_clean := false;
+  pass_complete := false;
 end;
 
 -- Host takes an intact flit
@@ -531,6 +618,17 @@ begin
   ahead := distance(host_next(), flit.seq);
   behind := distance(flit.seq, host_next());
 
+  -- After a pass that arrived whole, the next flit is a copy or the next
+  -- one the host expects
+  if pass_complete then
+    assert ahead = 0 | ahead >= WINDOW
+      "the go-back-N host finds a flit missing after a whole pass";
+    pass_complete := false;
+  end;
+  if flit.opens_pass then
+    pass_clean := true;
+  end;
+
   if ahead < WINDOW then
     assert flit.lap = host_lap(ahead) "the host receives another flit's content";
     if ahead = 0 then
@@ -539,6 +637,8 @@ begin
         holding[host_next()] := false;
         deliver := (deliver + 1) % (2 * SEQ_COUNT);
       end;
+    elsif go_back_n then
+      error_seen := true;
     else
       holding[flit.seq] := true;
     end;
@@ -547,6 +647,11 @@ begin
       "the host receives another flit's content";
   else
     error "the host receives a flit outside its window";
+  end;
+
+  if flit.closes_pass & pass_clean then
+    pass_complete := true;
+    pass_clean := false;
   end;
 end;
 
@@ -569,7 +674,8 @@ end;
 
 ruleset missing: seq_t do
   rule "host sends selective NAK"
-    header_count < HEADER_SIZE
+    !go_back_n
+    & header_count < HEADER_SIZE
     & distance(host_next(), missing) < WINDOW
     & !holding[missing]
     & host_has_gap_before(missing)
@@ -594,11 +700,12 @@ invariant "the record names a held flit"
 
 invariant "some progress rule is enabled"
   held_count() > 0 ->
-    (link_count > 0
+    (port_count > 0
+     | link_count > 0
      | header_count > 0
-     | (send != next & !replay_pending() & link_count < LINK_SIZE)
-     | (replay_pending() & link_count < LINK_SIZE)
+     | (launch != next & !replay_pending() & port_count < PORT_SIZE)
+     | (replay_pending() & port_count < PORT_SIZE)
      | sent_unacknowledged());
 
-invariant "a pass ends at the first unsent flit"
-  replaying -> replay_end = send;
+invariant "a pass ends at the first flit not chosen when it started"
+  replaying -> (PASS_END_AT_SENT | replay_end = launch);

@@ -6,6 +6,7 @@ const
   QUEUE_SIZE: 2;
   HOLD_FLITS: 2;
   REPLAY_TIMEOUT: 2;
+  OUTPUT_STAGES: 3;
 
   -- A0 differs only in queueing a repeat of the last request, which the
   -- message model covers, so this model runs B0 alone.
@@ -19,6 +20,7 @@ const
   SKIP_FREED_IN_PASS: true;
   END_PASS_AT_ACK: true;
   READS_WIN_BANK: true;
+  PASS_END_AT_SENT: false;
 
 type
   seq_t: 0..SEQ_COUNT-1;
@@ -28,6 +30,7 @@ type
   slot_t: 0..WINDOW-1;
   bank_t: 0..1;
   queue_index_t: 0..QUEUE_SIZE-1;
+  stage_t: 0..OUTPUT_STAGES-1;
   timer_t: 0..REPLAY_TIMEOUT;
   header_kind_t: enum { NONE, ACK, NAK, SELECTIVE };
   fate_t: enum { INTACT, CORRUPTED };
@@ -71,7 +74,6 @@ var
   -- header path
   header_register: header_t;
   compare_register: header_t;
-  header_last_cycle: boolean;
   almost_full_register: boolean;
   almost_full_compare: boolean;
 
@@ -90,9 +92,9 @@ var
   record_lap: lap_t;
   record_valid: boolean;
 
-  -- bank read and output stages
+  -- bank read and output stages, one slot each, oldest last
   read: pipe_entry_t;
-  pipe: array[0..1] of pipe_entry_t;
+  pipe: array[stage_t] of pipe_entry_t;
 
   -- host
   deliver: count_t;
@@ -280,18 +282,45 @@ begin
   queue_count := 0;
 end;
 
+procedure end_pass();
+begin
+  replaying := false;
+  undefine replay_pointer;
+  undefine replay_end;
+end;
+
 procedure start_pass(from: seq_t);
+var
+  last: seq_t;
 begin
   flush_queue();
   timer := 0;
-  if from = sent then
-    replaying := false;
-    undefine replay_pointer;
-    undefine replay_end;
+  if PASS_END_AT_SENT then
+    last := sent;
+  else
+    last := decided;
+  end;
+  if from = last then
+    end_pass();
   else
     replaying := true;
     replay_pointer := from;
-    replay_end := sent;
+    replay_end := last;
+  end;
+
+  -- Check the new flits chosen and not yet sent, which leave ahead of the
+  -- pass
+  for i: stage_t do
+    if pipe[i].valid & !pipe[i].replay
+       & distance(ack, pipe[i].flit.seq) >= distance(ack, sent) then
+      if replaying then
+        assert distance(replay_pointer, pipe[i].flit.seq)
+               < distance(replay_pointer, replay_end)
+          "a new flit leaves ahead of a pass and outside it";
+      else
+        error "a new flit leaves ahead of a pass and outside it";
+      end;
+    end;
   end;
 end;
 
@@ -395,25 +424,25 @@ begin
   undefine choice.flit;
 
   if replaying then
-    -- A new flit that was on its way when the pass started can be sent and
-    -- acknowledged before the pass ends, so the acknowledge can pass the end.
-    if END_PASS_AT_ACK & !before(ack, replay_end) then
-      cover "acknowledge passes the end of a go-back-N pass" true;
-      replay_pointer := replay_end;
-    elsif SKIP_FREED_IN_PASS & !held_and_sent(replay_pointer) then
+    -- New flits that were on their way when the pass started are in it, so
+    -- the host can acknowledge the last flit of the pass before the pass
+    -- reads it. The pointer would then move to the end and read a flit
+    -- that was never chosen.
+    if END_PASS_AT_ACK & !before(increment(ack), replay_end) then
+      cover "acknowledge reaches the last flit of a go-back-N pass" true;
+      end_pass();
+      return;
+    end;
+    if SKIP_FREED_IN_PASS & !held(replay_pointer) then
       replay_pointer := increment(ack);
     end;
-    if replay_pointer != replay_end then
-      choice.valid := true;
-      choice.replay := true;
-      choice.flit.seq := replay_pointer;
-      choice.flit.lap := lap_of(replay_pointer);
-      replay_pointer := increment(replay_pointer);
-    end;
+    choice.valid := true;
+    choice.replay := true;
+    choice.flit.seq := replay_pointer;
+    choice.flit.lap := lap_of(replay_pointer);
+    replay_pointer := increment(replay_pointer);
     if replay_pointer = replay_end then
-      replaying := false;
-      undefine replay_pointer;
-      undefine replay_end;
+      end_pass();
     end;
     return;
   end;
@@ -471,19 +500,16 @@ begin
   compare_register.valid := false;
   undefine compare_register.kind;
   undefine compare_register.seq;
-  header_last_cycle := false;
   almost_full_register := false;
   almost_full_compare := false;
   flush_queue();
-  replaying := false;
-  undefine replay_pointer;
-  undefine replay_end;
+  end_pass();
   timer := 0;
   clear_record();
   read.valid := false;
   undefine read.replay;
   undefine read.flit;
-  for i: 0..1 do
+  for i: stage_t do
     pipe[i].valid := false;
     undefine pipe[i].replay;
     undefine pipe[i].flit;
@@ -539,15 +565,15 @@ begin
   end;
 
   -- Drive beat 1 of the oldest output flit in the update cycle
-  if phase = 1 & pipe[1].valid then
-    if !pipe[1].replay then
-      assert pipe[1].flit.seq = sent "new flits leave out of order";
+  if phase = 1 & pipe[OUTPUT_STAGES - 1].valid then
+    if !pipe[OUTPUT_STAGES - 1].replay then
+      assert pipe[OUTPUT_STAGES - 1].flit.seq = sent "new flits leave out of order";
       assert is_written(sent) "a flit is sent before it is written";
       sent := increment(sent);
     end;
     switch fate
       case INTACT:
-        host_receive(pipe[1].flit);
+        host_receive(pipe[OUTPUT_STAGES - 1].flit);
       case CORRUPTED:
         error_seen := true;
     else
@@ -596,7 +622,9 @@ begin
       undefine read.replay;
       undefine read.flit;
     end;
-    pipe[1] := pipe[0];
+    for i := OUTPUT_STAGES - 1 to 1 by -1 do
+      pipe[i] := pipe[i - 1];
+    end;
     pipe[0] := choice;
   end;
 
@@ -621,7 +649,6 @@ begin
     header_register.kind := kind;
     header_register.seq := header_seq;
   end;
-  header_last_cycle := kind != NONE;
   almost_full_register := almost_full;
 
   -- Count the replay timer
@@ -650,9 +677,11 @@ function inputs_allowed(take: boolean; almost_full: boolean; fate: fate_t): bool
 begin
   return (ready | !take)
          & (phase = 1 | !almost_full)
-         & (fate = INTACT | (phase = 1 & pipe[1].valid));
+         & (fate = INTACT | (phase = 1 & pipe[OUTPUT_STAGES - 1].valid));
 end;
 
+-- Headers arrive in update cycles only. One that arrives in the compare
+-- cycle before it carries the same number and meets the same compare stage.
 ruleset take: boolean; almost_full: boolean; fate: fate_t do
   rule "cycle"
     inputs_allowed(take, almost_full, fate)
@@ -661,15 +690,17 @@ ruleset take: boolean; almost_full: boolean; fate: fate_t do
     cycle(take, almost_full, fate, NONE, 0);
   end;
 
+  -- Skip an acknowledge of ack, which changes nothing
   rule "cycle with acknowledge"
-    !header_last_cycle & inputs_allowed(take, almost_full, fate)
+    phase = 1 & decrement(host_next()) != ack
+    & inputs_allowed(take, almost_full, fate)
   ==>
   begin
     cycle(take, almost_full, fate, ACK, decrement(host_next()));
   end;
 
   rule "cycle with NAK"
-    !header_last_cycle & inputs_allowed(take, almost_full, fate)
+    phase = 1 & inputs_allowed(take, almost_full, fate)
     & (error_seen | host_has_gap_before(host_next()))
   ==>
   begin
@@ -680,7 +711,7 @@ end;
 ruleset missing: seq_t do
   ruleset take: boolean; almost_full: boolean; fate: fate_t do
     rule "cycle with selective NAK"
-      !header_last_cycle & !holding[missing]
+      phase = 1 & !holding[missing]
       & distance(host_next(), missing) < WINDOW
       & inputs_allowed(take, almost_full, fate)
       & host_has_gap_before(missing)
@@ -707,11 +738,12 @@ invariant "pointers stay in order"
 invariant "the record names a held flit"
   (RECORD_CLEARED_ON_FREE & record_valid) -> held(record_seq);
 
-invariant "a pass ends at the first unsent flit"
+invariant "a pass ends at the first flit not chosen when it started"
   replaying -> (replay_pointer != replay_end
-                & distance(ack, replay_end) <= distance(ack, sent));
+                & (PASS_END_AT_SENT | replay_end = decided));
 
 invariant "some progress is possible"
   held_count() > 0 ->
-    (pipe[0].valid | pipe[1].valid | replay_pending() | sent_unacknowledged()
+    (exists i: stage_t do pipe[i].valid end
+     | replay_pending() | sent_unacknowledged()
      | decided != next | written != next);

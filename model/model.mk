@@ -11,12 +11,15 @@ MODEL_CFLAGS := -O2 -mcx16 -pthread
 MUTANTS := \
 	llrb_messages:RECORD_CLEARED_ON_FREE:B0_drops_a_request_for_a_flit_of_a_later_lap \
 	llrb_messages:SKIP_FREED_IN_PASS:a_flit_is_sent_from_a_free_slot \
+	llrb_messages:END_PASS_AT_ACK:a_flit_is_sent_from_a_free_slot \
+	llrb_messages:PASS_END_AT_SENT:the_go-back-N_host_finds_a_flit_missing_after_a_whole_pass \
 	llrb_pipeline:READY_ON_ANY_FULL:the_holding_queue_overflows \
 	llrb_pipeline:TIMER_HELD_IN_PASS:the_replay_timer_cuts_a_go-back-N_pass \
 	llrb_pipeline:RECORD_CLEARED_ON_FREE:B0_drops_a_request_for_a_flit_of_a_later_lap \
 	llrb_pipeline:SKIP_FREED_IN_PASS:a_replay_reads_a_slot_that_does_not_hold_its_flit \
 	llrb_pipeline:END_PASS_AT_ACK:a_replay_reads_a_slot_that_does_not_hold_its_flit \
-	llrb_pipeline:READS_WIN_BANK:two_accesses_meet_on_one_bank
+	llrb_pipeline:READS_WIN_BANK:two_accesses_meet_on_one_bank \
+	llrb_pipeline:PASS_END_AT_SENT:a_new_flit_leaves_ahead_of_a_pass_and_outside_it
 
 .PHONY: model model-check model-mutants
 
