@@ -22,7 +22,6 @@ include c0/c0.mk
 include eco/c1.mk
 include eco/c1_lockstep.mk
 include d0/d0.mk
-include d0/d0_lockstep.mk
 include rtl/depth.mk
 
 # Compare the committed bump list with the one the grid stage wrote
@@ -35,7 +34,8 @@ check-bumps: place
 # C1 respin on the C0 layout with its sign-off, scripts, timer runs on the
 # routed netlists, the directed write-bus case, the long lockstep set and
 # the idle runs with arb_last moving; then the D0 layout with its sign-off,
-# scripts, idle runs and long lockstep set against C1, and last the C1
+# scripts, idle runs, depth runs, depth faults, its testbench on the C1
+# RTL and the equivalence that must fail on the C1 netlist, and last the C1
 # comparison with release 1.3.
 # Each part runs even when an earlier one fails, so every miss shows.
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that
@@ -61,8 +61,32 @@ signoff: final handoff check-bumps
 	$(MAKE) signoff-d0 || status=1; \
 	$(MAKE) d0-scripts || status=1; \
 	$(MAKE) d0-idle-moving || status=1; \
-	$(MAKE) d0-lockstep-long || status=1; \
+	$(MAKE) d0-depth-bench || status=1; \
+	$(MAKE) d0-depth-faults || status=1; \
+	$(MAKE) d0-bench-c1 || status=1; \
+	$(MAKE) d0-equivalence-c1 || status=1; \
 	$(MAKE) check-c1-release || status=1; \
+	exit $$status
+
+# Time the layouts of A0 to C1 with the allowance between the clock pins
+# that their own constraints leave out. A level that misses shows how much
+# skew between the pins its layout meets.
+CLOCK_PINS_LEVELS := llrb llrb_b0 llrb_b1 llrb_c0 llrb_c1
+
+.PHONY: clock-pins-timing
+
+clock-pins-timing: final b1 c1
+	@status=0; \
+	for level in $(CLOCK_PINS_LEVELS); do \
+	  log=$(BUILD)/signoff/clock_pins_$$level.log; \
+	  signoff run signoff/clock_pins/$$level.toml --only timing -j $(THREADS) --out $(BUILD)/signoff/clock_pins_$$level \
+	    > $$log 2>&1; \
+	  if grep -q -E '^(PASS|FAIL) +slack' $$log; then \
+	    echo "clock-pins-timing: $$level: $$(grep -E '^(PASS|FAIL) +slack' $$log)"; grep -E '^ +fail ' $$log || true; \
+	  else \
+	    echo "clock-pins-timing: $$level: no slack verdict, see $$log"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 # Build the B0 respin on the A0 layout, prove it, write its hand-off views

@@ -8,7 +8,7 @@ create_clock -name axi_clk -period 10000 -waveform {0 5000} [get_ports axi_clk]
 # Test controls
 # Shift holds scan_en at 1, so every scan flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode opens every clock gate and hands the resets to the pins.
+# Test mode opens every clock gate. The reset pins still reach only the first stage of their synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/llrb_common.sdc

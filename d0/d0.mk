@@ -1,7 +1,8 @@
-# D0 stepping, the 1.2 GHz speed grade of the C1 function
+# D0 stepping, the 1.2 GHz speed grade of C1 with the go-back-N pass repair
 
 D0_DIR      ?= $(BUILD)/d0
 D0_PATCH    ?= d0/rtl.patch
+D0_TB_PATCH ?= d0/tb.patch
 D0_SETTINGS ?= d0/settings.tcl
 D0_SDC      := constraints/llrb_d0_func.sdc
 D0_LEVEL    := $(TOP)_d0
@@ -12,22 +13,26 @@ D0_SOURCES   = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sy
 
 d0-rtl: $(D0_DIR)/design.json
 
-# Copy the C1 RTL and testbench, apply the D0 patch to the RTL copy, and
-# give the copy's design.json the D0 periods and constraints
-$(D0_DIR)/design.json: $(C1_DIR)/design.json $(wildcard $(D0_PATCH)) d0/design.py
+# Apply a D0 patch to the copy, refusing one that needs an offset or fuzz
+define d0_apply_patch
+	@echo "d0-rtl: applying $(1)"
+	@patch -p1 -d $(D0_DIR) --forward --batch --fuzz=0 --no-backup-if-mismatch -i $(abspath $(1)) \
+	  > $(D0_DIR)/$(notdir $(1)).log || { cat $(D0_DIR)/$(notdir $(1)).log; rm -rf $(D0_DIR)/rtl $(D0_DIR)/tb; \
+	  echo "d0-rtl: $(1) does not apply to the C1 copy" >&2; exit 1; }
+	@cat $(D0_DIR)/$(notdir $(1)).log
+	@if grep -q -i -E 'offset|fuzz|hunk' $(D0_DIR)/$(notdir $(1)).log; then \
+	  rm -rf $(D0_DIR)/rtl $(D0_DIR)/tb; echo "d0-rtl: $(1) applies only with offsets to the C1 copy" >&2; exit 1; fi
+endef
+
+# Copy the C1 RTL and testbench, apply the D0 patches to the copies, and
+# give the copy's design.json the D0 periods, constraints and bench runs
+$(D0_DIR)/design.json: $(C1_DIR)/design.json $(D0_PATCH) $(D0_TB_PATCH) d0/design.py
 	rm -rf $(D0_DIR)/rtl $(D0_DIR)/tb $@
 	mkdir -p $(D0_DIR)
 	cp -r $(C1_DIR)/rtl $(D0_DIR)/rtl
 	cp -r $(C1_DIR)/tb $(D0_DIR)/tb
-	@if [ -f $(D0_PATCH) ]; then \
-	  echo "d0-rtl: applying $(D0_PATCH)"; \
-	  patch -p1 -d $(D0_DIR) --forward --batch --fuzz=0 --no-backup-if-mismatch -i $(abspath $(D0_PATCH)) \
-	    > $(D0_DIR)/rtl_patch.log || { cat $(D0_DIR)/rtl_patch.log; rm -rf $(D0_DIR)/rtl; \
-	    echo "d0-rtl: $(D0_PATCH) does not apply to the C1 rtl/" >&2; exit 1; }; \
-	  cat $(D0_DIR)/rtl_patch.log; \
-	  if grep -q -i -E 'offset|fuzz|hunk' $(D0_DIR)/rtl_patch.log; then \
-	    rm -rf $(D0_DIR)/rtl; echo "d0-rtl: $(D0_PATCH) applies only with offsets to the C1 rtl/" >&2; exit 1; fi; \
-	else echo "d0-rtl: no $(D0_PATCH), so the D0 RTL is C1's"; fi
+	$(call d0_apply_patch,$(D0_PATCH))
+	$(call d0_apply_patch,$(D0_TB_PATCH))
 	@echo "d0-rtl: writing $@"
 	python3 -B d0/design.py --from $(C1_DIR)/design.json --folder $(C1_DIR) --to-folder $(D0_DIR) \
 	  --core-period 0.833 --sdc $(D0_SDC) --out $@.tmp
@@ -122,3 +127,71 @@ d0-idle-moving: d0-rtl
 	  echo "d0 $$stimulus: $$(grep -h '^idle_cell_mw\|^idle_share_pct' $(D0_IDLE)/d0_$$stimulus.txt | tr '\n' ' ')"; \
 	done | tee $(D0_IDLE)/summary.txt; \
 	exit $$status
+
+# Run the testbench at holding-queue depths 1, 2 and 3 on the D0 RTL, as
+# for C0. The flow_control run ends with the register reads of a waiting
+# beat 0.
+D0_DEPTH       := $(D0_DIR)/depth
+D0_WAITING_TEST := waiting_registers
+D0_DEPTH_TESTS  ?= workload flow_control idle
+
+# Link a D0 RTL folder, the D0 testbench and design.json into a folder
+d0_depth_folder = rm -rf $(1) && mkdir -p $(1) && ln -s $(abspath $(2)) $(1)/rtl && ln -s $(abspath $(D0_DIR)/tb) $(1)/tb \
+  && ln -s $(abspath tools) $(1)/tools && sed -e 's|"$(D0_DIR)/|"|' $(D0_DIR)/design.json > $(1)/design.json
+
+.PHONY: d0-depth-bench d0-depth-faults
+
+d0-depth-bench: d0-rtl
+	$(call d0_depth_folder,$(D0_DEPTH),$(D0_DIR)/rtl)
+	$(MAKE) --no-print-directory -C $(D0_DEPTH) -f $(abspath rtl/depth.mk) depth-bench DEPTHS="1 2 3" \
+	  DEPTH_TESTS="$(D0_DEPTH_TESTS)" BUILD=runs
+
+# Plant each fault of the waiting beat 0 in a copy of the D0 RTL. The
+# register reads at depth 1 must fail on each.
+D0_DEPTH_FAULTS := d0_waiting_beat_uncounted d0_waiting_beat_not_held
+
+d0-depth-faults: d0-rtl
+	@test -n "$(D0_WAITING_TEST)" || { echo "d0-depth-faults: FAIL, no register test named" >&2; exit 1; }
+	@failed=0; \
+	for fault in $(D0_DEPTH_FAULTS); do \
+	  folder=$(D0_DEPTH)_faults/$$fault; \
+	  rm -rf $$folder && mkdir -p $$folder/build/d0 && cp -r $(D0_DIR)/rtl $$folder/build/d0/rtl; \
+	  (cd $$folder && python3 -B $(abspath tests/faults/plant.py) $$fault) || { failed=$$((failed + 1)); continue; }; \
+	  $(call d0_depth_folder,$$folder/run,$$folder/build/d0/rtl); \
+	  if $(MAKE) --no-print-directory -C $$folder/run -f $(abspath rtl/depth.mk) depth-bench DEPTHS=1 \
+	       DEPTH_TESTS="$(D0_WAITING_TEST)" BUILD=runs > $$folder/depth.log 2>&1; then \
+	    echo "d0-depth-faults: $$fault FAILED, the depth-1 run passed"; failed=$$((failed + 1)); \
+	  else \
+	    echo "d0-depth-faults: $$fault caught: $$(grep -m 1 'FAILED' $$folder/depth.log)"; \
+	  fi; \
+	done; \
+	echo "d0-depth-faults: $$(( $(words $(D0_DEPTH_FAULTS)) - failed )) of $(words $(D0_DEPTH_FAULTS)) caught"; \
+	test $$failed -eq 0
+
+# Run the D0 testbench on the C1 RTL. Each run that holds a check of the
+# D0 repair must fail there, which shows that the checks see both faults
+# at the built depth.
+D0_ON_C1       := $(D0_DIR)/on_c1
+D0_ON_C1_RUNS  := goback timer flow_control random
+D0_ON_C1_FILES  = $(D0_ON_C1)/files.f
+
+.PHONY: d0-bench-c1
+
+d0-bench-c1: c1-rtl d0-rtl
+	@mkdir -p $(D0_ON_C1)
+	@python3 -c 'import json, sys; c1 = json.load(open(sys.argv[1])); d0 = json.load(open(sys.argv[2])); \
+	  print("\n".join(c1["files"] + sys.argv[3:] + d0["bench"]["files"]))' $(C1_DIR)/design.json $(D0_DIR)/design.json \
+	  $(D0_DIR)/tb/cells/ICGx1_ASAP7_75t_R.v $(D0_DIR)/tb/fakeram_256x128.v > $(D0_ON_C1_FILES)
+	@failed=0; \
+	for run in $(D0_ON_C1_RUNS); do \
+	  log=$(D0_ON_C1)/$$run.log; \
+	  $(subst {top},llrb_tb,$(subst {sources},$(D0_ON_C1_FILES),$(SIM_FILELIST))) +test=$$run +seed=1 +period_ns=0.833 \
+	    > $$log 2>&1; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] || ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "d0-bench-c1: $$run FAILED, the run does not fail on the C1 RTL (log $$log)"; failed=$$((failed + 1)); \
+	  else \
+	    echo "d0-bench-c1: $$run fails on the C1 RTL as it must: $$(grep -m 1 'BENCH FAIL' $$log)"; \
+	  fi; \
+	done; \
+	grep -h 'receiver: flit .* corrupted' $(D0_ON_C1)/goback.log | sed 's/^/d0-bench-c1: /'; \
+	test $$failed -eq 0

@@ -27,6 +27,7 @@ def moved(path):
 # Point the sources and the bench at the D0 copies
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["model"] = moved(design["model"])
 
 # Set the periods
 # The bench takes +period_ns from the first clock, so every bench run,

@@ -4,9 +4,9 @@ import sys
 from pathlib import Path
 
 # Each fault replaces one line of the patched RTL in the copy of the
-# stepping that its name begins with (build/b0/rtl, build/b1/rtl or
-# build/c1/rtl), or of the stepping given after the name (c0 takes the B1
-# faults)
+# stepping that its name begins with (build/b0/rtl, build/b1/rtl,
+# build/c1/rtl or build/d0/rtl), or of the stepping given after the name
+# (c0 takes the B1 faults, d0 the C1 ones)
 FAULTS = {
     "b0_repeat_ignores_valid": (
         "llrb_header_decoder.sv",
@@ -67,6 +67,26 @@ FAULTS = {
         "llrb_ingress.sv",
         "    if (payload_enable) begin\n      payload_last_q <= arb_last;",
         "    if (~stall) begin\n      payload_last_q <= arb_last;",
+    ),
+    "d0_pass_end_at_sent": (
+        "llrb_scheduler.sv",
+        "        limit_q <= launch_q;",
+        "        limit_q <= sent_next_q;",
+    ),
+    "d0_nothing_to_replay_at_sent": (
+        "llrb_scheduler.sv",
+        "assign start_live    = start_pointer != launch_q;",
+        "assign start_live    = start_pointer != sent_next_q;",
+    ),
+    "d0_waiting_beat_uncounted": (
+        "llrb_ingress.sv",
+        "assign next_seq         = next_q + {9'd0, data0_waiting_q};",
+        "assign next_seq         = next_q;",
+    ),
+    "d0_waiting_beat_not_held": (
+        "llrb_ingress.sv",
+        "assign held_count       = held_q[8:0] + {8'd0, data0_waiting_q};",
+        "assign held_count       = held_q[8:0];",
     ),
 }
 
