@@ -6,7 +6,17 @@ and reviewed again after its first corrections. Each row gives the failing
 case, its severity, the fix now in ``doc/spec.rst`` or the reason for
 none, and the test or run that covers it. The D0 plan was reviewed in the
 same way (DR-21 to DR-24), and so was the clock structure of its payload
-gates once it stood (DR-25 to DR-28).
+gates once it stood (DR-25 to DR-28). DR-29 to DR-31 are faults of the
+delivered function and constraints that D0 corrects. The repair of the
+go-back-N pass was reviewed by working its cases through the RTL in a
+directed and random bench of the reviewer's own: a pass that reads a flit
+one slot after it was chosen, acknowledges and NAKs that name a flit still
+on its way, a NAK of the last sent flit with the flag high, timeout passes
+with only flits on their way, NOP flits among them, the count of replays
+without progress, a full buffer of 256 flits across the wrap at 1024, a
+core reset during a pass, and the reported counts at depth 1. None failed,
+and the one finding (DR-32) is a wording of the interface. That bench is
+not kept in the project.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -246,7 +256,7 @@ patch and the ECO were written.
    stage makes nine.", "high", "Zero or one beat of margin, judged by the
    locked testbench's PHY, and no stage between the slot decision and the
    pins. D0 adds none.", "``test=flow_control`` at ``+period_ns=0.833``;
-   ``make d0-lockstep``"
+   ``make d0-depth-bench``"
    "DR-24", "Sign-off reads the launch clock late and the capture clock
    early, so two branches that share only the root cost about 39.5 ps, not
    20.", "medium", "The plan gives 30 to 40 ps and asks for the figure with
@@ -280,3 +290,31 @@ patch and the ECO were written.
    "Stated in the stepping document. The sign-off's equivalence of the
    routed layout sees the copies, and the fault is judged there.",
    "sign-off ``equiv`` and ``faults`` (``d0_gate_copy_enable``)"
+   "DR-29", "A go-back-N pass ends at the first flit whose beat 1 has not
+   been at the port, so the up to three new flits chosen before the pass
+   leave ahead of it and are never replayed. A go-back-N receiver at full
+   load finds a new gap after every pass (37 NAKs against one in the
+   testbench's receiver run).", "high", "D0 ends the pass and judges a
+   NAK with nothing to replay at ``launch``, the next new flit to be
+   chosen. A0 to C1 keep it as an erratum.", "``test=goback``,
+   ``test=timer``, random run; faults ``d0_pass_end_at_sent`` and
+   ``d0_nothing_to_replay_at_sent``; ``make d0-bench-c1``; protocol
+   models"
+   "DR-30", "At depth 1 a granted data beat 0 that waits in the input
+   register is left out of ``POINTERS`` and ``OCCUPANCY`` until it moves
+   (next 10 and held 10 for 11).", "low", "D0 adds a registered flag of
+   the waiting beat to both counts. The built depth is 3, where no beat
+   waits.", "``test=waiting_registers`` at depths 1 to 3 in ``make
+   d0-depth-bench``; ``make d0-depth-faults``"
+   "DR-31", "No functional constraint carries the 20 ps allowed between
+   the clock pins, so hold between the clocks was closed with the edges
+   equal (A0 to C1 miss it by up to 6.2 ps at FF).", "medium", "D0's
+   constraints add 20 ps of setup and hold uncertainty between the
+   clocks. The frozen layouts keep theirs, and the integration notes give
+   the skew that each meets.", "sign-off ``slack`` of D0; ``make
+   clock-pins-timing``"
+   "DR-32", "After a NAK during a pass, the replays of the old pass are
+   the last data flits before the new pass's first beat, so a pass end
+   read as the last data flit before it is ambiguous.", "low", "The
+   interface names the newest new data flit that has left the port.",
+   "``test=goback``, random run"

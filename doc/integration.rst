@@ -40,10 +40,21 @@ Clocks
 ``core_clk`` runs at 1.06 GHz (943 ps). You must derive ``axi_clk``
 (1,886 ps) from ``core_clk`` by dividing by two outside the block, with
 every rising edge of ``axi_clk`` on a rising edge of ``core_clk``. The two
-rising edges may differ by at most 20 ps at the block pins, because every
-path between the two clocks inside the block is single-cycle and is timed
-with that allowance. The block balances both trees to the same insertion
-delay, so match the chip's insertion to the two pins as well.
+rising edges may differ by at most 20 ps at the block pins on D0, because
+every path between the two clocks inside the block is single-cycle and is
+timed with that allowance. The constraints of the earlier steppings leave
+the allowance out, and their layouts meet hold between the clocks only
+with less skew at the pins, as below. Setup between the clocks has more
+than 340 ps in each of them. The block balances both trees to the same
+insertion delay, so match the chip's insertion to the two pins as well.
+
+==========  ==============  ================================================
+Stepping    Skew at pins    Worst hold between the clocks at FF with 20 ps
+==========  ==============  ================================================
+A0, B0, B1  13 ps           -6.2 ps, ``bresp`` and ``timeout_write`` paths
+C0, C1      17 ps           -3.0 ps, read data from the counters
+D0          20 ps           +1.8 ps
+==========  ==============  ================================================
 
 D0 runs ``core_clk`` at 1.2 GHz (833 ps) and ``axi_clk`` at 600 MHz
 (1,666 ps), with the same rules. The port delays outside the block are the
@@ -123,6 +134,15 @@ NAK that frees a flit or starts a pass. In A0, B0, B1 and C0, program
 ``REPLAY_TIMEOUT`` to 0xFFFE or less, because at 0xFFFF the timer can
 wrap and expire after twice the limit. C1 corrects that erratum, so every
 limit up to 0xFFFF can be used with it.
+
+In A0 to C1 a go-back-N pass leaves out up to three new flits that leave
+the port after the header and ahead of the pass (see Ammer-LLRB interface,
+section Errata). A link partner whose receiver discards every flit after
+a gap until the replay arrives then finds a new gap after each pass, and
+at full load the link does not settle until the load stops. With these
+steppings, use a partner that keeps the flits after a gap or asks for
+each missing flit by selective NAK. D0 replays every flit that left ahead
+of the pass.
 
 ARB/MUX
 -------

@@ -213,12 +213,15 @@ ARB/MUX port
 
 A beat is taken at every rising edge of ``core_clk`` at which ``arb_valid``
 and ``arb_ready`` are both high. Beat 0 has ``arb_last`` low and beat 1 has
-it high. ``arb_ready`` can fall between the two beats of a flit.
+it high. ``arb_ready`` can fall between the two beats of a flit, and
+``arb_valid`` can be low between the two beats of a flit.
 
 A data flit gets the next sequence number, modulo 1024, when its beat 0 is
-taken, and is stored. A NOP flit gets no number and is not stored, but it
-is passed on in its place among the new flits. On a NOP flit only beat 0
-bits 15:0 leave the block; every other bit of both beats is driven as zero.
+taken, and is stored. ``POINTERS`` and ``OCCUPANCY`` count it from the
+second cycle after its beat 0 is at the pins. A NOP flit gets no number and
+is not stored, but it is passed on in its place among the new flits. On a
+NOP flit only beat 0 bits 15:0 leave the block; every other bit of both
+beats is driven as zero.
 
 ``arb_ready`` is low:
 
@@ -242,9 +245,13 @@ The two beats of a flit are in consecutive cycles. Between flits there can
 be idle cycles with ``phy_tx_valid`` low, in which ``phy_tx_data``,
 ``phy_tx_last`` and ``phy_tx_seq`` are zero.
 
-Replays go out ahead of new flits. A new flit is never sent while a replay
-is pending, and a flit that has started on the port always finishes. New
-flits leave in the order in which they were taken, NOPs included.
+Replays go out ahead of new flits. A replay is pending from the slot that
+acts on its header or on the timer expiry until it has been sent, and new
+flits wait while it is pending. New flits already on their way when the
+block takes the header, whose beats reach the pins up to 7 cycles after
+it, still leave ahead of the replay. A flit that has started on the port
+always finishes. New flits leave in the order in which they were taken,
+NOPs included.
 
 Once the block has registered ``phy_tx_almost_full`` high, it starts no new
 flit at the port, new or replayed. At most 8 beats follow the first cycle
@@ -261,7 +268,8 @@ comes before ``b`` when ``(b - a) mod 1024`` is between 1 and 511.
 The block keeps an acknowledge pointer ``ack``, the last acknowledged
 sequence number, and ``next``, the number that the next data flit will get.
 The held flits are ``ack+1`` to ``next-1``. A flit is sent once its beat 1
-has been at the port.
+has been at the port. A header names a sent flit if that flit's beat 0 was
+at the pins in the header's cycle or earlier.
 
 .. list-table::
    :header-rows: 1
@@ -272,31 +280,38 @@ has been at the port.
    * - Acknowledge ``S``
      - If ``S`` is held and sent, every flit up to and including ``S`` is
        freed and ``ack`` becomes ``S``. An acknowledge of ``ack`` itself
-       changes nothing. Any other ``S`` is ignored and counted as stale.
+       changes nothing. Any other ``S`` is ignored and sets ``STATUS``
+       bit 3.
    * - NAK ``S``
      - If ``S`` is ``ack`` or a held and sent flit, flits up to ``S`` are
-       freed, the selective queue is flushed, and every sent flit after
-       ``S`` is replayed in ascending order. Otherwise it is ignored and
-       counted as stale.
+       freed, the selective queue is flushed, and a go-back-N pass replays
+       the flits after ``S`` (see below). Otherwise it is ignored and sets
+       ``STATUS`` bit 3.
    * - Selective NAK ``S``
      - If ``S`` is held and sent, and the queue has room, ``S`` is queued
-       for one replay. If the queue is full, the request is dropped and
-       counted, and the replay timer recovers it. If ``S`` is not held or
-       not sent, the request is dropped and counted as stale.
+       for one replay. If the queue is full, the request is dropped,
+       counted in ``DROPPED`` and sets ``STATUS`` bit 2, and the replay
+       timer recovers it. A request for a flit that is not held or not
+       sent is stale, also when the queue is full. It is dropped, counted
+       in ``DROPPED`` and sets ``STATUS`` bit 3.
 
 A go-back-N pass sends its flits in ascending order from ``S+1`` to the
-last flit sent before the pass started. An acknowledge during the pass
-moves the pass on to ``ack+1``, so freed flits are skipped, and the pass
-ends as soon as ``ack`` reaches its last flit. A flit whose read has
-already been chosen is sent whole. A NAK during a pass starts the pass
-again from the flit after the one it names. A NAK that leaves nothing to
-replay starts no pass.
+newest new data flit that has left the port before the first replayed beat
+of the pass. This includes the new flits that were already on their way to
+the port when the header was taken. They leave ahead of the pass, and the pass
+then replays them too, so a NAK that names the last sent flit while new
+flits are on their way starts a pass. An acknowledge during the pass moves
+the pass on to ``ack+1``, so freed flits are skipped, and the pass ends as
+soon as ``ack`` reaches its last flit. A flit whose read has already been
+chosen is sent whole. A NAK during a pass starts the pass again from the
+flit after the one it names. A NAK that leaves nothing to replay starts no
+pass.
 
 Queued selective requests are replayed in serial-number order, whatever
 order they arrived in. A queued request whose flit has been acknowledged
-before its turn is dropped when it reaches the head, and counted as stale.
-A request for a flit that is already queued is queued again, and the flit
-is replayed twice.
+before its turn is dropped when it reaches the head, counted in
+``DROPPED`` and sets ``STATUS`` bit 3. A request for a flit that is already
+queued is queued again, and the flit is replayed twice.
 
 The block records the most recently queued selective request and its valid
 bit (register ``LAST_SELECTIVE``). The valid bit is cleared when that flit
@@ -323,21 +338,25 @@ The timer counts ``core_clk`` cycles while at least one sent flit is
 unacknowledged. It restarts from zero on every acknowledge or NAK that
 frees a flit and whenever a replay pass starts, and it is held from the
 start of a pass until the last flit of the pass has been chosen. When it
-reaches ``REPLAY_TIMEOUT``, every sent unacknowledged flit is replayed as
-for a NAK of ``ack``, and the timeout counter and status bit are set. A
-NAK and an expiry in the same slot give one pass, which is the NAK's, and
-``TIMEOUTS`` does not count it.
+reaches ``REPLAY_TIMEOUT``, a go-back-N pass starts as for a NAK of
+``ack``, so every unacknowledged data flit that leaves the port before the
+first replayed beat is replayed, and the timeout counter and status bit
+are set. A NAK and an expiry in the same slot give one pass, which is the
+NAK's, and ``TIMEOUTS`` does not count it.
 
 The first beat of a timeout replay reaches the pins no sooner than
-``REPLAY_TIMEOUT`` minus 10 cycles after the header or pass start that
-last restarted the timer, and no later than ``REPLAY_TIMEOUT`` plus 16
-cycles after it, plus the cycles in which ``phy_tx_almost_full`` holds
-the port.
+``REPLAY_TIMEOUT`` minus 10 cycles and no later than ``REPLAY_TIMEOUT``
+plus 16 cycles, plus the cycles in which ``phy_tx_almost_full`` holds the
+port. The bound counts from the header that last restarted the timer or,
+after a pass, from the first beat of the last flit of the pass at the
+pins.
 
 Every go-back-N pass, from a NAK or a timeout, adds one to the count of
 replays without progress, which saturates at 15. An acknowledge or NAK that
 frees a flit clears the count. ``phy_retrain`` is high while the count is
-above ``RETRAIN_THRESHOLD``. Selective replays do not count.
+above ``RETRAIN_THRESHOLD``. Selective replays do not count. A write to
+``RETRAIN_THRESHOLD`` takes effect in a cycle between the write's data
+handshake and its response, as one to ``REPLAY_TIMEOUT`` does.
 
 Latency
 -------
@@ -392,9 +411,11 @@ Registers are 32 bits wide at word addresses. All of them are clocked by
 ``s_axi_wstrb`` byte by byte. A write to a read-only register is ignored
 and answers OKAY. An address outside the table answers DECERR, and address
 bits 1:0 are ignored. While the core domain is in reset every access
-answers SLVERR, and writes have no effect. A read and a write of one
-register that meet are ordered write first if the write's response was
-given first, and are otherwise free in order.
+answers SLVERR, and writes have no effect. A write is judged in the cycle
+in which both its address and its data have been taken. Bits that the
+table does not list read as zero, and writes to them are ignored. A read
+and a write of one register that meet are ordered write first if the
+write's response was given first, and are otherwise free in order.
 
 .. list-table::
    :header-rows: 1
@@ -407,16 +428,17 @@ given first, and are otherwise free in order.
    * - 0x00
      - ``STATUS``
      - W1C
-     - bit 0 replay timeout, bit 1 retrain requested, bit 2 selective queue
-       overflow, bit 3 stale header, bit 4 parity error in a replayed flit;
-       bits 31:5 reserved, read as zero (B0 uses bit 5, see below). A bit
-       is set by its event and cleared by writing 1; an event in the cycle
-       of the clear leaves the bit set.
+     - bit 0 replay timeout, bit 1 retrain requested, set when
+       ``phy_retrain`` rises, bit 2 selective queue overflow, bit 3 stale
+       header, bit 4 parity error in a replayed flit; bits 31:5 reserved
+       (B0 uses bit 5, see below). A bit is set by its event and cleared by
+       writing 1; an event in the cycle of the clear leaves the bit set.
    * - 0x04
      - ``OCCUPANCY``
      - RO
      - bits 8:0 flits held (0 to 256), bits 20:16 requests in the selective
-       queue (0 to 16), bit 24 replay in progress
+       queue (0 to 16), bit 24 replay in progress, high while a go-back-N
+       pass runs or a selective request waits in the queue
    * - 0x08
      - ``POINTERS``
      - RO
@@ -430,7 +452,7 @@ given first, and are otherwise free in order.
      - ``REPLAY_TIMEOUT``
      - RW
      - bits 15:0 timer limit in ``core_clk`` cycles, reset value 0x1000;
-       0 is read as 1
+       a written 0 is stored as 1
    * - 0x14
      - ``RETRAIN_THRESHOLD``
      - RW
@@ -501,8 +523,8 @@ erratum below. Nothing else changes at the ports.
 C0 stepping
 -----------
 
-The C0 stepping is a new layout with the function of B1. Every port, every
-register and every rule of this document are those of B1, cycle for cycle.
+The C0 stepping is a new layout with the function of B1, which it matches
+cycle for cycle at every port and register, errata included.
 
 C1 stepping
 -----------
@@ -534,13 +556,15 @@ D0 stepping
 
 The D0 stepping is the faster speed grade of C1, a new layout for a core
 clock of 1.2 GHz (833 ps) and an AXI4-Lite clock of 600 MHz (1,666 ps).
-Every port, register and rule of this document is that of C1, cycle for
-cycle, and every latency in cycles is unchanged: a selective NAK still
-yields its first replayed beat 8 cycles after it is at the pins, and the
-PHY still sees up to eight beats after it raises ``phy_tx_almost_full``.
-Times that the document gives in cycles therefore shrink with the clock.
-The replay timer counts ``core_clk`` cycles, so a ``REPLAY_TIMEOUT``
-written for C1 gives a timeout 12% shorter in time on D0.
+It corrects the go-back-N pass content and the register counts of a
+waiting beat 0 (see Errata), and is otherwise C1 cycle for cycle at every
+port and register. Every latency in cycles is that of C1: a selective NAK
+yields its first replayed beat at most 8 cycles after it is at the pins,
+and the PHY sees up to eight beats after it raises
+``phy_tx_almost_full``. Times that the document gives in cycles therefore
+shrink with the clock. The replay timer counts ``core_clk`` cycles, so a
+``REPLAY_TIMEOUT`` written for C1 gives a timeout 12% shorter in time on
+D0.
 
 Errata
 ------
@@ -575,3 +599,39 @@ Errata
        timer counts again from 0, and the timeout replay comes after twice
        the limit. Every smaller limit holds the timer full until the
        expiry. To avoid it, program ``REPLAY_TIMEOUT`` to 0xFFFE or less.
+   * - Go-back-N pass without the flits on their way
+     - A0, B0, B1, C0, C1. Corrected in D0.
+     - A pass ends at the first flit whose beat 1 had not been at the port
+       when the pass started, and a NAK of the last sent flit starts no
+       pass, also while new flits are on their way. Up to three new flits
+       that leave after the header and ahead of the pass are therefore
+       never replayed, at every holding-queue depth. For example, with
+       data flits at full rate and the beat 0 of flit ``n`` at the pins in
+       cycle 29+2n after reset, a NAK 14 at the header pins in cycle 81
+       gives new flits 26 to 29 in cycles 81 to 87, replays of 15 to 26 in
+       cycles 89 to 111 and new flit 30 in cycle 113, and flits 27 to 29
+       are left out. A timeout pass misses flits in the same way. A
+       go-back-N receiver at full load, which discards every flit after a
+       gap until the replay arrives, finds a new gap after every pass and
+       NAKs again, so the link does not settle while the load lasts. In
+       the testbench's go-back-N receiver run (one corrupted flit near
+       cycle 1,000 and full load for 3,000 cycles, part of ``test=goback``
+       on D0), C1 gives 37 NAKs and 941 flits delivered, against one NAK
+       and 1,399 flits on D0. Each pass delivers flits that the next
+       acknowledge or NAK frees, so the count of replays without progress
+       never passes 1, and ``phy_retrain`` does not rise at a
+       ``RETRAIN_THRESHOLD`` of 1 or more. The block has no workaround,
+       and the link recovers when the load stops. A link partner avoids
+       the loop if it keeps the flits after a gap or asks for each missing
+       flit by selective NAK.
+   * - Register counts of a waiting beat 0
+     - A0, B0, B1, C0, C1 at a holding-queue depth of 1. Corrected in D0.
+     - With ``HOLD_FLITS`` at 1, a data beat 0 can be taken and then wait
+       in the block for room in the holding queue, for example when
+       ``phy_tx_almost_full`` rises. Until it moves on, ``next`` in
+       ``POINTERS`` and the held flits in ``OCCUPANCY`` read one less. For
+       example, with flit 10's beat 0
+       taken in cycle 42 and the flag high from about cycle 41, both read
+       10 instead of 11. The flit still leaves with its own number, so
+       only the register reads are wrong. The steppings are built at a
+       depth of 3, where no beat waits, and are not affected.

@@ -122,9 +122,11 @@ flit if the last slot was free to start one (it started one, or had none
 ready) and the registered ``phy_tx_almost_full`` is low. When that guess
 fails, for example because the flag rises at the pins, the granted beat
 waits in the input register with its header and last bit held, and
-``arb_ready`` stays low until it moves. No flit is lost and the queue never
-takes more than ``HOLD_FLITS`` flits. With the flag high from reset, the
-block takes exactly ``HOLD_FLITS`` flits.
+``arb_ready`` stays low until it moves. A waiting data beat 0 already has
+its number, so ``next`` and the held count in the registers include it.
+No flit is lost and the queue never takes more than ``HOLD_FLITS`` flits.
+With the flag high from reset, the block takes exactly ``HOLD_FLITS``
+flits.
 
 ``phy_tx_almost_full`` is registered at the port and enters the compare
 stage. From the slot whose compare stage sees it high, no flit is started,
@@ -164,19 +166,27 @@ The outcome of every header, the timer and the registers are fixed in
 ``doc/interface.rst`` (sections Receive headers, Replay timer and
 Registers). The points below say how the scheduler meets them.
 
-- The scheduler keeps ``ack``, ``next`` and ``sent``. Held flits are
-  ``ack+1`` to ``next-1``, and of these ``ack+1`` to ``sent-1`` have been
-  sent. All three compare in serial-number order.
-- A go-back-N pass, from a NAK or the timer, reads the sent flits after
-  the named one in ascending order and flushes the selective queue. It
-  skips flits that an acknowledge frees meanwhile (see Protocol models).
+- The scheduler keeps ``ack``, ``next``, ``sent`` and ``launch``, the
+  next new flit to be chosen. Held flits are ``ack+1`` to ``next-1``. Of
+  these, ``ack+1`` to ``launch-1`` have been chosen for the port and
+  ``ack+1`` to ``sent-1`` have been sent. All four compare in
+  serial-number order.
+- A go-back-N pass, from a NAK or the timer, reads the flits after the
+  named one in ascending order, ends at the first flit not yet chosen when
+  it started (``launch`` at that time) and flushes the selective queue.
+  The new flits chosen before the pass are still on their way to
+  the port and leave ahead of it, so the pass replays them too. Each is
+  written to its bank in the two cycles after it is chosen, before the
+  pass can read it. A NAK whose next flit is ``launch`` leaves nothing to
+  replay and starts no pass. The pass skips flits that an acknowledge
+  frees meanwhile (see Protocol models).
 - The selective queue holds 16 requests in the serial-number order of
   their sequence numbers. The order does not depend on ``ack``, because
   the held flits always lie within 256 numbers of one another. The
   decode stage inserts each request in its place and the slot loop reads
-  only the head. A head whose flit has been acknowledged is dropped and
-  counted as stale. An insertion and a removal in the same cycle both
-  take effect.
+  only the head. A head whose flit has been acknowledged is dropped,
+  counted in ``DROPPED`` and sets ``STATUS`` bit 3. An insertion and a
+  removal in the same cycle both take effect.
 - The replay timer restarts when a pass starts and is held while a pass
   runs, so an expiry cannot cut a pass short.
 - ``LAST_SELECTIVE`` records the most recently queued request. Its valid
@@ -197,7 +207,8 @@ decisions of this plan.
 
 - When ``ack`` passes the pointer of a go-back-N pass, the pointer moves
   to ``ack+1``. The pass ends at once when ``ack`` reaches the flit before
-  its end. A flit whose read was already chosen is sent whole.
+  its end, the first flit not yet chosen when it started. A flit whose
+  read was already chosen is sent whole.
 - ``arb_ready`` is low whenever the holding queue has no room, also when
   ``phy_tx_almost_full`` and not a replay has filled it.
 - The timer holds from the start of a pass until its last flit is chosen.
@@ -205,13 +216,14 @@ decisions of this plan.
   same update stage, so a NAK and an expiry in one slot give one pass,
   which ``TIMEOUTS`` does not count.
 - A NAK during a pass starts a new pass after the flit already chosen. A
-  NAK with nothing to replay starts no pass and adds nothing to the count
-  of replays without progress. A NAK that frees flits and starts a pass
-  leaves that count at 1.
+  NAK with nothing to replay, whose next flit is the first not yet chosen,
+  starts no pass and adds nothing to the count of replays without
+  progress. A NAK that frees flits and starts a pass leaves that count at
+  1.
 - A stale head is dropped and costs its slot.
-- A host that receives in order sends no stale header, so the stale count
-  and ``STATUS`` bit 3 are reached only by headers that the testbench makes
-  stale on purpose.
+- A host that receives in order sends no stale header, so ``STATUS`` bit 3
+  and the stale drops in ``DROPPED`` are reached only by headers that the
+  testbench makes stale on purpose.
 
 Each counterexample is a directed test, listed in the models document.
 
@@ -227,8 +239,11 @@ every path between them is timed as synchronous, single-cycle at the
 faster edge, and needs no synchronizer. The sign-off configuration
 declares them related. The two pins may differ by up to 20 ps at their
 rising edges, and the functional constraints add 20 ps to the setup and
-hold uncertainty of the paths between the two clocks to cover it. The
-AXI4-Lite ports are timed against ``axi_clk``.
+hold uncertainty of the paths between the two clocks to cover it
+(``constraints/llrb_clock_pins.sdc``). The constraints of A0 to C1, whose
+layouts are frozen, leave it out, and the integration notes give the skew
+that each of them meets. The AXI4-Lite ports are timed against
+``axi_clk``.
 
 A write request crosses to the core domain as a level held for one
 ``axi_clk`` cycle, and the core side acts only in the first of its two
@@ -599,14 +614,20 @@ D0 stepping
 -----------
 
 D0 is a full-layer stepping of the C1 RTL, laid out for a core clock of
-833 ps (Ammer-LLRB D0 stepping). Its RTL, ports, registers and cycle
-budget are C1's, so the replay latency stays 8 cycles and the PHY port
-still sends up to eight beats after ``phy_tx_almost_full``. No stage is
-added anywhere, because one more stage behind the slot decision would put
-a ninth beat after the flag and one on the header path would make the
-latency 9 cycles. What changes is the clock structure of the 32 ingress
-payload gates. Their enables come from the beat type at the ARB/MUX pins,
-and at 833 ps they cannot wait for a gate clocked above a tree of its own.
+833 ps (Ammer-LLRB D0 stepping). Its RTL carries two repairs, which
+correct errata of the earlier steppings (Ammer-LLRB interface, section
+Errata). The scheduler takes the end of a go-back-N pass, and the test for
+a NAK with nothing to replay, from ``launch`` instead of ``sent``, so a
+pass covers the new flits still on their way to the port. The ingress
+counts a data beat 0 that waits in the input register in ``next`` and the
+held count. Its ports, register map and cycle budget are C1's, so the
+replay latency stays 8 cycles and the PHY port still sends up to eight
+beats after ``phy_tx_almost_full``. No stage is added anywhere, because
+one more stage behind the slot decision would put a ninth beat after the
+flag and one on the header path would make the latency 9 cycles. What
+changes in the layout is the clock structure of the 32 ingress payload
+gates. Their enables come from the beat type at the ARB/MUX pins, and at
+833 ps they cannot wait for a gate clocked above a tree of its own.
 Each gate is therefore copied by location, one copy for every cluster of
 up to eight of its registers, and each copy drives its registers directly
 from a leaf of the tree. NOP beats still leave the payload register
