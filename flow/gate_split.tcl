@@ -119,18 +119,20 @@ proc iterm_arrival {iterm clock} {
   return [pin_latency [get_pins [$iterm getName]] $clock]
 }
 
-# Pick the latest tap within reach that is not later than the aim and has
-# room, else the least loaded such tap within reach. A farther tap only
-# serves where none is within reach, because its wire makes the registers
-# late.
-proc pick_tap {taps taken x y reach room aim} {
+# Pick the latest tap within reach that lies between the earliest time and
+# the aim and has room, else the least loaded such tap within reach. A
+# farther tap only serves where none is within reach, because its wire
+# makes the registers late. A tap ahead of the earliest time, such as a
+# net near the root, needs more delay buffers than the rounds add, so the
+# earliest time leaves two rounds for the load that each buffer adds.
+proc pick_tap {taps taken x y reach room aim earliest} {
   for {set within $reach} {$within <= 1000} {set within [expr {$within + $reach}]} {
     set best ""
     set best_arrival -1e9
     set full {}
     foreach tap $taps {
       lassign $tap net tap_x tap_y arrival
-      if {abs($tap_x - $x) + abs($tap_y - $y) > $within || $arrival > $aim} {
+      if {abs($tap_x - $x) + abs($tap_y - $y) > $within || $arrival > $aim || $arrival < $earliest} {
         continue
       }
       set load [expr {[dict exists $taken $net] ? [dict get $taken $net] : 0}]
@@ -191,6 +193,7 @@ proc remove_idle_buffers {clock} {
 proc gates_to_leaves {pattern clock lead reach room master buffer step} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set delay_rounds 6
 
   # Aim the registers at the mean clock arrival less the lead of port
   # registers, since they take their data from the pins
@@ -273,7 +276,8 @@ proc gates_to_leaves {pattern clock lead reach room master buffer step} {
     lassign [$clock_pin getAvgXY] ok x y
     set x [expr {double($x) / $dbu}]
     set y [expr {double($y) / $dbu}]
-    set best [pick_tap $taps $taken $x $y $reach $room [expr {$aim + $step / 4}]]
+    set best [pick_tap $taps $taken $x $y $reach $room [expr {$aim + $step / 4}] \
+                [expr {$aim - ($delay_rounds - 2) * $step}]]
     if {$best eq ""} {
       error "no tree net is early enough for [$inst getName]"
     }
@@ -289,7 +293,7 @@ proc gates_to_leaves {pattern clock lead reach room master buffer step} {
   # Make up the rest with delay buffers in front of each gate, in rounds,
   # since each buffer loads the tap that the others share
   set delays 0
-  for {set round 0} {$round < 6} {incr round} {
+  for {set round 0} {$round < $delay_rounds} {incr round} {
     set added 0
     foreach inst $gates sink $sinks {
       if {$target - [iterm_arrival $sink $clock] > $step / 2} {
