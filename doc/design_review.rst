@@ -241,8 +241,8 @@ patch and the ECO were written.
    about 6.8%, and the plan would have called the outline full.", "medium",
    "The room is about 446 um2, 6.5 to 7% less the die-to-core margin, and
    synthesis is not pushed toward area.", "sign-off ``placement`` and
-   ``goals`` (die 53,704 um2) and the utilization script, run
-   ``d0_signoff_1``"
+   ``goals`` (die 53,784 um2) and the utilization script, run
+   ``d0_signoff_3``"
    "DR-22", "At 833 ps the ``arb_valid`` gate-enable path is at -37.1 ps and
    the ``phy_tx_almost_full`` path at -34.1 ps, so fixes sized to 37 ps
    leave them under the 10 ps goal, register paths at +85 ps need 35 ps, and
@@ -250,7 +250,7 @@ patch and the ECO were written.
    against the 10 ps goal, and the baseline lists the failing endpoints by
    unit and cause. It found only the 32 gate enables short, by up to 76 ps,
    the flag path at +71.2 ps and every register path at +42.2 ps or
-   more.", "runs ``d0_baseline`` and ``d0_signoff_1``"
+   more.", "runs ``d0_baseline`` and ``d0_signoff_3``"
    "DR-23", "With the flag high at the pins in cycle t, beats reach the
    pins up to t+7, eight beats if the beat of cycle t counts, and one added
    stage makes nine.", "high", "Zero or one beat of margin, judged by the
@@ -269,17 +269,20 @@ patch and the ECO were written.
    buffer and a short wire give, so input hold needs cells, and the plan
    gave the opposite reason for ``leaf_gate_lead`` 0.", "medium", "The
    lead stays 0 for the 12 ps that it gives the enables, and the reason is
-   corrected. Hold is repaired by the flow and met at sign-off; the hold
-   cells on the inputs number 1,560, against 1,525 in C1 (power groups).", "sign-off
-   ``slack`` hold at FF and power groups, run ``d0_signoff_1``"
+   corrected. Hold is repaired by the flow and met at sign-off. In the
+   layout of run ``d0_signoff_1`` the hold cells on the inputs numbered
+   1,560, against 1,525 in C1 (power groups).", "sign-off ``slack`` hold
+   at FF, run ``d0_signoff_3``"
    "DR-26", "Where every suitable tree net within reach already carries
    three copies, the least loaded one still takes the next, so the limit of
    three is not kept, and a crowded leaf net can slow its own registers (a
    146 ps slew in one trial).", "medium", "Not enforced: the D0 layout has
-   up to 12 copies on one net. Looking farther made the registers late by
-   the wire. The sign-off's clock slew limit at TT and port skew judge the
-   result.", "sign-off ``clocks`` (slew at TT, port skew), run
-   ``d0_signoff_1``"
+   up to five copies on one net. Looking farther made the registers late
+   by the wire. A net more than four delay buffers ahead of a copy's aim
+   is never taken, because its registers stay early (80 ps from the mean
+   against a port skew limit of 41.65 ps in run ``d0_signoff_2``). The sign-off's clock slew limit at
+   TT and port skew judge the result.", "sign-off ``clocks`` (slew at TT,
+   port skew), run ``d0_signoff_3``"
    "DR-27", "A tree buffer whose loads were all copies that moved away is
    left driving nothing and toggles in every cycle.", "low", "Buffers left
    without a load are removed, up the tree. None was left in the D0

@@ -9,7 +9,7 @@ the same order, the ARB/MUX and PHY pins at the same heights, and the pins
 of the south edge closer together by the 2.97 um of width that C0 lost.
 The C1 respin keeps the C0 die, pins and cells and changes metal only.
 The D0 stepping, the 1.2 GHz speed grade of C1, is a new layout on a die
-of 291.222 x 184.410 um, with the pins on the same sides in the same order.
+of 291.654 x 184.410 um, with the pins on the same sides in the same order.
 The block uses every
 layer up to M9, M1 to M7 for signals and M8 and M9 for its grid, so no chip
 signal can be routed over it. The ports and registers are specified in
@@ -53,7 +53,7 @@ Stepping    Skew at pins    Worst hold between the clocks at FF with 20 ps
 ==========  ==============  ================================================
 A0, B0, B1  13 ps           -6.2 ps, ``bresp`` and ``timeout_write`` paths
 C0, C1      17 ps           -3.0 ps, read data from the counters
-D0          20 ps           +1.8 ps
+D0          20 ps           +3.9 ps
 ==========  ==============  ================================================
 
 D0 runs ``core_clk`` at 1.2 GHz (833 ps) and ``axi_clk`` at 600 MHz

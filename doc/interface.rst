@@ -616,8 +616,8 @@ Errata
        NAKs again, so the link does not settle while the load lasts. In
        the testbench's go-back-N receiver run (one corrupted flit near
        cycle 1,000 and full load for 3,000 cycles, part of ``test=goback``
-       on D0), C1 gives 37 NAKs and 941 flits delivered, against one NAK
-       and 1,399 flits on D0. Each pass delivers flits that the next
+       on D0), C1 gives 37 NAKs and 941 flits delivered (``make
+       d0-bench-c1``), against one NAK and 1,399 flits on D0. Each pass delivers flits that the next
        acknowledge or NAK frees, so the count of replays without progress
        never passes 1, and ``phy_retrain`` does not rise at a
        ``RETRAIN_THRESHOLD`` of 1 or more. The block has no workaround,

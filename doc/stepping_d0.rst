@@ -1,12 +1,17 @@
 Ammer-LLRB D0 stepping
 ======================
 
-D0 is the 1.2 GHz speed grade of the block: the C1 function, unchanged at
-every port and in every cycle, on a new full-layer layout closed at a core
-clock of 833 ps and an AXI4-Lite clock of 1,666 ps. It keeps the C1 RTL as
-it stands. The closing comes from the clock structure of the ingress
-payload gates and from the flow settings, which the baseline run showed to
-be where the time was lost (run ``d0_baseline``).
+D0 is the 1.2 GHz speed grade of the block, a new full-layer layout closed
+at a core clock of 833 ps and an AXI4-Lite clock of 1,666 ps. Its RTL is
+C1's with two repairs: a go-back-N pass replays the new flits that were
+already on their way to the port when it started, and ``POINTERS`` and
+``OCCUPANCY`` count a taken data beat 0 that waits in the input register.
+Every other port and register behaves as in C1, cycle for cycle. The
+closing comes from the clock structure of the ingress payload gates and
+from the flow settings, which the baseline run showed to be where the time
+was lost (run ``d0_baseline``), and the paths between the two clocks are
+timed with the 20 ps that the specification allows between the clock
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -16,9 +21,8 @@ be where the time was lost (run ``d0_baseline``).
      - Result
    * - ``make d0-rtl``
      - ``build/d0/rtl/`` and ``build/d0/tb/``: the C1 copies, with
-       ``d0/rtl.patch`` applied to the RTL where it exists, and a
-       ``design.json`` at 833 ps, so that every testbench run takes
-       ``+period_ns=0.833``
+       ``d0/rtl.patch`` and ``d0/tb.patch`` applied, and a ``design.json``
+       at 833 ps, so that every testbench run takes ``+period_ns=0.833``
    * - ``make d0-synth``
      - ``build/d0/1_synth.v``, against ``constraints/llrb_d0_func.sdc``
    * - ``make d0-place``, ``make d0-final``
@@ -32,28 +36,55 @@ be where the time was lost (run ``d0_baseline``).
      - the layout, its views and ``signoff run signoff/llrb_d0.toml``
    * - ``make d0-scripts``
      - the project's seven sign-off scripts on the D0 layout
-   * - ``make d0-lockstep``
-     - the lockstep check of D0 against C1 (``d0-lockstep-long`` for the
-       long set, ``d0-lockstep-selftest`` for its mutants)
-   * - ``make d0-equivalence``
-     - the placed netlist against the D0 RTL
+   * - ``make d0-depth-bench``, ``make d0-depth-faults``
+     - the testbench at holding-queue depths 1, 2 and 3 with the register
+       reads of a waiting beat 0, and the two faults of that count, which
+       the depth-1 run must catch
+   * - ``make d0-equivalence``, ``make d0-equivalence-c1``
+     - the placed netlist against the D0 RTL, and the C1 routed netlist
+       against it, which must be found different
    * - ``make d0-idle-moving``
      - idle power with ``arb_last`` still and moving in the NOP gaps
    * - ``make d0-endpoint-causes``
      - setup endpoints under a bound at SS, by unit and cause
 
-The testbench is C1's, which is locked whole.
+RTL and testbench
+-----------------
 
-RTL
----
+A go-back-N pass ends at the limit that it takes when it starts, and the
+scheduler's test for a NAK with nothing to replay compares with the same
+number. In C1 both are ``sent_next``, the first flit whose beat 1 has not
+been at the port. Up to three new flits chosen in the update stages
+before the pass are then still in the five cycles between the slot
+decision and the pins. They leave ahead of the pass and fall outside it,
+so a go-back-N receiver, which discards them, finds a new gap after every
+pass. ``d0/rtl.patch`` takes both from ``launch``, the number of the next
+new flit to be chosen. A new flit is written to its bank in the two
+cycles after it is chosen, so a pass, whose first read comes later, always
+reads it after the write.
 
-``d0/rtl.patch`` does not exist: the D0 RTL is the C1 RTL. In the
-baseline, the C1 RTL synthesized for 833 ps and laid out as C0, only the
-32 payload gate enables missed the 10 ps goal, all by the early clock of
-their gates, and every register to register path had at least +42.2 ps.
-No path gave a reason for an RTL change, and without one the equality with
-C1 holds by construction. The lockstep against C1 still runs, short in CI
-and long for the record, so that a later patch is judged at once.
+At a holding-queue depth of 1, a granted data beat 0 can wait in the input
+register for room, and ``llrb_ingress`` counts ``next`` only when the beat
+moves on. The patch adds a registered flag of such a waiting beat to the
+``next`` and held counts that the registers report. The built depth is 3,
+where no beat waits, so the change shows only in the depth runs.
+
+``d0/tb.patch`` adds the checks to the C1 testbench, whose files are
+locked. The ``goback`` run also sends NAKs ten flits behind the last one
+sent and of the last sent flit at full rate, and runs a go-back-N receiver
+at full load with one corrupted flit, which must settle with one NAK. The
+``timer`` run adds timeout passes at full rate, and the ``flow_control``
+run reads ``POINTERS`` and ``OCCUPANCY`` while the flag holds a taken beat
+0 (``test=waiting_registers``, also run alone at depths 1 to 3). The
+reference model ends a pass at the last flit that leaves ahead of its
+first replayed beat, and the random run sends NAKs during passes and close
+together. The sign-off's faults ``d0_pass_end_at_sent`` and
+``d0_nothing_to_replay_at_sent`` put back C1's pass end and test, and
+``make d0-depth-faults`` the C1 counts.
+
+The lockstep check of D0 against C1 ran while the D0 RTL was C1's. It
+stays in ``d0/d0_lockstep.mk``, outside the build and CI, because D0 now
+differs from C1 by design.
 
 Payload gates at the leaves
 ---------------------------
@@ -73,15 +104,17 @@ The flow now does three things for the gates that ``leaf_gates`` names:
    are cut into clusters of up to eight within 12 um, and each cluster gets
    a copy of the gate at its centre, on the same clock, enable and test
    enable (``split_clock_gates`` in ``flow/gate_split.tcl``). The 32 gates
-   become 169.
+   become 138 in the D0 layout.
 2. After the tree is built, the buffers that the tree builder put below
    each copy are taken out, so that the copy drives its registers
    directly, and the copy is moved onto a nearby tree net whose arrival,
    with the copy's own delay, brings its registers to the mean register
-   arrival less ``leaf_gate_lead``. Of the suitable nets within 30 um, one
-   with fewer than three copies is taken first, so that its own registers
-   keep their slew, else the least loaded one; a farther net would make
-   the registers late by its wire. Delay buffers in front of a copy make
+   arrival less ``leaf_gate_lead``. A net is suitable if it is not later
+   than that aim and at most four delay buffers ahead of it, since a net
+   near the root leaves the registers early after every round. Of the
+   suitable nets within 30 um, one with fewer than three copies is taken
+   first, so that its own registers keep their slew, else the least
+   loaded one; a farther net would make the registers late by its wire. Delay buffers in front of a copy make
    up what the chosen net lacks, in rounds, because every added load slows
    the net that others share, and tree buffers left without a load are
    removed (``gates_to_leaves``).
@@ -89,10 +122,12 @@ The flow now does three things for the gates that ``leaf_gates`` names:
    shorter than the RVT ``ICGx1``'s, and they, their delay buffers and
    their wiring are kept out of later repair.
 
-In the routed layout the copies' clock pins come 71 to 101 ps ahead of
-the mean register arrival, against 148 to 194 ps for the baseline's gates.
-The worst enable in the final layout goes to the copy farthest east, 170
-um from the pins, with +35.8 ps.
+In the layout of commit ``3130059`` the copies' clock pins came 71 to 101
+ps ahead of the mean register arrival, against 148 to 194 ps for the
+baseline's gates, and the worst enable had +35.8 ps. In the D0 layout of
+run ``d0_signoff_3`` the five worst setup paths at SS are inputs,
+``arb_data[15]`` into the header register through a hold buffer at +40.4
+ps and the PHY receive sequence inputs from +43.3 ps.
 
 Equivalence and the other sign-off checks see only gates with the same
 enable and clock, so the change needs no exception. The copies are made
@@ -166,30 +201,29 @@ net removes.
 Results
 -------
 
-The D0 layout of commit ``3130059`` gave SIGNOFF PASS in run
-``d0_signoff_1`` with both D0 goals, and the project's seven scripts
-passed on it (``runs/d0_signoff_1.rst``). Power by group is the
-power-groups script's on each routed database with its sign-off
-parasitics, C1's scaled to 833 ps.
+The D0 layout of commit ``e9c325f``, with the repaired RTL and the
+allowance between the clock pins, gave SIGNOFF PASS in run
+``d0_signoff_3`` with both D0 goals, and the project's seven scripts
+passed on it (``runs/d0_signoff_3.rst``). C1's figures are those of run
+``c1_signoff_2`` at 943 ps. The payload gates became 138, and the tree
+builder's 1,306 buffers take 285 delay buffers in front of the copies.
 
 =========================================  ================  ================
-Figure                                     C1 at 833 ps      D0
+Figure                                     C1                D0
 =========================================  ================  ================
-Standard-cell power                        42.92 mW          44.82 mW
-Tree above the gates and delay buffers     0.84 mW           1.99 mW
-Clock gates                                0.35 mW           1.02 mW
-Data buffers                               13.20 mW          14.14 mW
-Tree below the gates                       5.22 mW           4.88 mW
-Ungated tree branch                        1.13 mW           0.78 mW
-Registers behind open gates                16.97 mW          16.70 mW
-Clock-tree buffers                         1,358             1,652
-Setup at SS, sign-off                      +28.8 ps at 943   +35.8 ps
-Hold at FF, sign-off                       +2.6 ps           +1.9 ps
-Port skew at SS, sign-off                  20.3 ps           21.2 ps
-Idle share of full load                    9.50%             11.14%
+Standard-cell power at SS                  37.93 mW          43.94 mW
+Setup at SS, sign-off                      +28.8 ps at 943   +40.4 ps
+Hold at FF, sign-off                       +2.6 ps           +1.6 ps
+Hold between the clocks at FF, 20 ps more  -3.0 ps           +3.9 ps
+Port skew at SS, sign-off                  20.3 ps           16.8 ps
+Idle share of full load                    9.50%             11.81%
+Clock-tree buffers (flow)                  1,358             1,306
 =========================================  ================  ================
 
-The margin to the power goal is 1.17 mW. The copies and their delay
+The margin to the power goal is 2.06 mW. The copies and their delay
 buffers are clocked in every cycle, so idle power rises more than full
-load. Hold at FF has 1.9 ps, on a scan shift path between two payload
-registers under one copy.
+load. Hold at FF has 1.6 ps, on a scan shift path between two slice
+registers. Power by cell group was measured on the earlier D0 layout of
+commit ``3130059`` (``runs/d0_signoff_1.rst``), whose copies and delay
+buffers cost about 1.8 mW over C1 at 833 ps, and was not repeated on this
+one.

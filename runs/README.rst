@@ -268,6 +268,24 @@ stock block. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 7,458
+   * - ``d0_signoff_2``, D0 with the repaired RTL, port skew missed
+     - ``320652b``
+     - D0 layout, GDS, sign-off
+     - +39.5
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 7,419
+   * - ``d0_signoff_3``, D0 with the repaired RTL
+     - ``e9c325f``
+     - D0 layout, GDS, sign-off
+     - +40.4
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 7,420
 
 Records
 -------
@@ -314,9 +332,15 @@ Records
   against C1 and the baseline, the worst paths, power by group, the idle
   runs and the first run's port skew miss, with its report lines in
   ``d0_signoff_1.txt``; the trials are in ``doc/stepping_d0.rst``
+- ``d0_signoff_3.rst``: the D0 sign-off of the repaired RTL that passed,
+  with the table against ``d0_signoff_1``, the worst paths, the port skew
+  miss of ``d0_signoff_2`` and its cause, and the D0 checks of the same
+  build, with its report lines in ``d0_signoff_3.txt``
+- ``clock_pins.rst``: the A0 to C1 layouts timed with the 20 ps allowed
+  between the clock pins, and the skew that each meets
 - ``llrb_d0.png``, ``llrb_d0_floorplan.png``, ``llrb_d0_spares.txt``: the
   routed and floorplan pictures and the spare map of the D0 layout of
-  ``3130059`` (the map is the final layout stage's)
+  ``e9c325f`` (the map is the final layout stage's)
 - ``release_1_3.rst``: the clean-checkout release run of commit
   ``895444a`` for A0, B0, B1, C0 and C1, with the C1 timer, write-bus and
   long lockstep runs of the same make run, the C1 seed draws with what each

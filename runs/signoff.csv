@@ -102,17 +102,17 @@ llrb_d0,bench_idle_start_ns,234.354
 llrb_d0,bench_replay_latency,8
 llrb_d0,bench_workload_end_ns,2020.78
 llrb_d0,bench_workload_start_ns,352.782
-llrb_d0,cell_area_um2,7457.63
-llrb_d0,cell_power_mw,44.8346
-llrb_d0,core_area_um2,51668.2
-llrb_d0,die_area_um2,53704.2
+llrb_d0,cell_area_um2,7420.46
+llrb_d0,cell_power_mw,43.9413
+llrb_d0,core_area_um2,51746
+llrb_d0,die_area_um2,53783.9
 llrb_d0,excepted_endpoints,68
 llrb_d0,exceptions,10
-llrb_d0,hold_slack_ns,0.001869
+llrb_d0,hold_slack_ns,0.001633
 llrb_d0,max_delays_ns,2.499
 llrb_d0,period_ns,0.833
-llrb_d0,power_mw,149.218
-llrb_d0,setup_slack_ns,0.035818
-llrb_d0,synth_cells,27324
-llrb_d0,timed_endpoints,58104
-llrb_d0,wire_length_um,884911
+llrb_d0,power_mw,148.163
+llrb_d0,setup_slack_ns,0.040433
+llrb_d0,synth_cells,27594
+llrb_d0,timed_endpoints,58046
+llrb_d0,wire_length_um,856500
