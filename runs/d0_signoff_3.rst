@@ -140,7 +140,8 @@ payload gates on a NOP beat 1, the header gate of a NOP), the payload
 select loaded in every cycle, the stall flag and the top gate of a
 waiting beat, a slice's macro address bit and the stored sequence number
 of a beat 1 (``data0`` inverted as the load condition of the open
-flit's number). Seed 23 adds one: a slice write enabled in every cycle
-that is not a replay (``beat_valid`` stuck at 1 in the slice's write
-enable), which in an idle cycle writes the slot of the next new flit
-before that flit is written. No test was added for it in this run.
+flit's number). Seed 23 adds one: the slice's write flag set in every
+cycle that is not a replay (``beat_valid`` stuck at 1 in ``write``). The
+macros stay disabled in idle cycles, since their enable comes from
+``access``, but the slice's delay, capture and output registers load. It
+survived every run of the bench and was not analysed further.
