@@ -269,10 +269,10 @@ patch and the ECO were written.
    buffer and a short wire give, so input hold needs cells, and the plan
    gave the opposite reason for ``leaf_gate_lead`` 0.", "medium", "The
    lead stays 0 for the 12 ps that it gives the enables, and the reason is
-   corrected. Hold is repaired by the flow and met at sign-off. In the
-   layout of run ``d0_signoff_1`` the hold cells on the inputs numbered
-   1,560, against 1,525 in C1 (power groups).", "sign-off ``slack`` hold
-   at FF, run ``d0_signoff_3``"
+   corrected. Hold is repaired by the flow and met at sign-off; the hold
+   cells on the inputs number 1,582, against 1,525 in C1 (power
+   groups).", "sign-off ``slack`` hold at FF and power groups, run
+   ``d0_signoff_3``"
    "DR-26", "Where every suitable tree net within reach already carries
    three copies, the least loaded one still takes the next, so the limit of
    three is not kept, and a crowded leaf net can slow its own registers (a

@@ -220,10 +220,27 @@ Idle share of full load                    9.50%             11.81%
 Clock-tree buffers (flow)                  1,358             1,306
 =========================================  ================  ================
 
+Power by group is the power-groups script's on each routed database with
+its sign-off parasitics (``make power-groups POWER_RESULTS=build/d0
+POWER_PARASITICS=build/signoff/llrb_d0/parasitics
+POWER_CONFIG=signoff/llrb_d0_modes.toml``), C1's scaled to 833 ps, with
+the cell counts in parentheses.
+
+=========================================  ================  ================
+Group                                      C1 at 833 ps      D0
+=========================================  ================  ================
+Standard cells                             42.92 mW          43.93 mW
+Tree above the gates and delay buffers     0.84 mW (55)      2.04 mW (413)
+Clock gates                                0.35 mW (248)     0.92 mW (354)
+Data buffers                               13.20 mW          13.57 mW
+Tree below the gates                       5.22 mW           4.33 mW
+Ungated tree branch                        1.13 mW           0.87 mW
+Registers behind open gates                16.97 mW          16.90 mW
+Hold buffers from the inputs               0.29 mW (1,525)   0.30 mW (1,582)
+=========================================  ================  ================
+
 The margin to the power goal is 2.06 mW. The copies and their delay
-buffers are clocked in every cycle, so idle power rises more than full
-load. Hold at FF has 1.6 ps, on a scan shift path between two slice
-registers. Power by cell group was measured on the earlier D0 layout of
-commit ``3130059`` (``runs/d0_signoff_1.rst``), whose copies and delay
-buffers cost about 1.8 mW over C1 at 833 ps, and was not repeated on this
-one.
+buffers cost about 1.8 mW, which the smaller tree below the gates and the
+ungated branch win back in part. They are clocked in every cycle, so idle
+power rises more than full load. Hold at FF has 1.6 ps, on a scan shift
+path between two slice registers.

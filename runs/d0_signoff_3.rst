@@ -114,8 +114,12 @@ Other checks of the same build
 - ``make check-a0-release``, ``check-c0-release``, ``check-c1-release``:
   the rebuilt A0, C0 and C1 equal releases 1.0, 1.2 and 1.3.
 
-Not run on this layout: ``make power-groups`` and the long lockstep set,
-which compares D0 with C1 and no longer applies.
+- ``make power-groups`` on this layout and the run's parasitics: 43.927
+  mW of standard cells in 12 groups, the units adding up to the design
+  total; the table by group is in ``doc/stepping_d0.rst``.
+
+Not run on this layout: the long lockstep set, which compares D0 with C1
+and no longer applies.
 
 Seed draws
 ----------
