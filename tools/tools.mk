@@ -178,7 +178,7 @@ d0-equivalence: d0-place $(SYNTH_LIB_DIR)/unpacked.txt
 # The C1 routed netlist against the D0 RTL must be found different, not
 # merely fail, because the D0 patch changes the pass end and the reported
 # counts
-d0-equivalence-c1: d0-rtl $(SYNTH_LIB_DIR)/unpacked.txt
+d0-equivalence-c1: d0-rtl c0-final c1 $(SYNTH_LIB_DIR)/unpacked.txt
 	@status=0; \
 	BUILD=$(BUILD) THREADS=$(THREADS) EQ_WORK=$(D0_DIR)/eqcheck_c1 EQ_STAGES= SOURCES="$(D0_SOURCES)" \
 	  tools/eqcheck.sh $(C1_DIR)/final.v > $(D0_DIR)/eqcheck_c1.log 2>&1 || status=$$?; \
