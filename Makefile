@@ -140,11 +140,12 @@ check-c0-release-selftest: c0-final
 C1_RELEASE_HASHES := signoff/c1_release.sha256
 C1_SAME_VIEWS      = python3 -B signoff/scripts/same_views.py --hashes $(C1_RELEASE_HASHES)
 
-check-c1-release: c1
+# Build C0 first, because the C1 ECO reads its routed database
+check-c1-release: c0-final c1
 	$(C1_SAME_VIEWS) --folder $(BUILD)/c1
 
 # See the comparison fail on a C1 DEF with one coordinate moved
-check-c1-release-selftest: c1
+check-c1-release-selftest: c0-final c1
 	rm -rf $(BUILD)/c1_release_selftest && mkdir -p $(BUILD)/c1_release_selftest
 	cp $(BUILD)/c1/final.v $(BUILD)/c1_release_selftest/
 	sed -e '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)0 /s//DIEAREA ( 0 0 ) ( \11 /' $(BUILD)/c1/final.def \
