@@ -118,6 +118,32 @@ Other checks of the same build
   mW of standard cells in 12 groups, the units adding up to the design
   total; the table by group is in ``doc/stepping_d0.rst``.
 
+Clean checkout
+--------------
+
+A clean clone of commit ``25ba261`` (code as ``e9c325f``) with an empty
+``build/`` link and an empty ``HOME`` ran the D0 part of ``make signoff``
+under the release bars (``make signoff-d0 THREADS=12
+SIGNOFF_ARGS=--release``, then ``d0-scripts``, ``d0-idle-moving``,
+``d0-depth-bench``, ``d0-depth-faults``, ``d0-bench-c1``,
+``d0-equivalence-c1`` and ``check-c1-release``) in 49 minutes::
+
+   SIGNOFF PASS llrb_d0: 30 passed; not applicable: frozen, antenna,
+   rebuilt, levels
+   signoff-scripts: 7 passed, 0 failed
+   depth-bench: 9 passed, 0 failed
+   d0-depth-faults: 2 of 2 caught
+
+Its D0 netlists at synthesis and routed, and its placed and routed DEF
+files, are byte-equal to those of this run, and the ``record`` check
+found every figure within 2% of ``runs/signoff.csv``. The idle runs and
+the D0 testbench on the C1 RTL gave the figures above. The last two
+targets failed there, because neither built the C0 layout and the C1 ECO
+that they read when run outside ``make signoff``. With the C0 layout made
+their prerequisite (commits ``cff570a`` and ``86452de``), both passed in
+the same clone: the rebuilt C1 equals release 1.3, and the C1 routed
+netlist is NOT-EQUIVALENT to the D0 RTL.
+
 Not run on this layout: the long lockstep set, which compares D0 with C1
 and no longer applies.
 
