@@ -173,5 +173,7 @@ of a beat 1 (``data0`` inverted as the load condition of the open
 flit's number). Seed 23 adds one: the slice's write flag set in every
 cycle that is not a replay (``beat_valid`` stuck at 1 in ``write``). The
 macros stay disabled in idle cycles, since their enable comes from
-``access``, but the slice's delay, capture and output registers load. It
-survived every run of the bench and was not analysed further.
+``access``, but the slice's delay, capture and output registers load.
+Planted by hand in a copy of the D0 RTL, it passed ``test=workload``,
+``idle``, ``goback`` and random seed 1, whose check that every idle PHY
+cycle is zero held, so the output merge masks it and it costs power only.
