@@ -102,7 +102,9 @@ Other checks of the same build
 - Faults: ``c1_timer_wraps``, ``c1_timer_counts_below_limit``,
   ``d0_pass_end_at_sent`` and ``d0_nothing_to_replay_at_sent`` caught by
   the bench at 833 ps, ``d0_gate_copy_enable`` caught by the equivalence.
-- ``make d0-depth-bench``: 12 of 12 runs at depths 1 to 3;
+- ``make d0-depth-bench``: 9 of 9 runs at depths 1 to 3 (``workload``,
+  ``flow_control`` with the waiting-beat reads, ``idle``; clean-checkout
+  run below);
   ``make d0-depth-faults``: both count faults caught at depth 1.
 - ``make d0-bench-c1``: the ``goback``, ``timer``, ``flow_control`` and
   random runs fail on the C1 RTL, the first at ``new flit 176 inside a
